@@ -1,0 +1,16 @@
+# ============================================================================
+# Makefile                      Waratah-TME build, flow and sign-off
+# ============================================================================
+
+SHELL      := /bin/bash
+BUILD      ?= build
+PYTHON     ?= python3
+THREADS    ?= 8
+
+.PHONY: all model cases tile top views signoff ci clean
+all: views
+
+include model/model.mk
+include flow/tme_tile/tile.mk
+include flow/tme_top/top.mk
+-include signoff/signoff.mk

@@ -1,0 +1,469 @@
+===========================
+Waratah-TME Specification
+===========================
+
+The Waratah-TME is the message tag-matching engine of a DPU network engine. It
+matches arriving message headers against posted receives in MPI order, and the
+DPU carries one engine for each 400G port. It is built in ASAP7 as two levels.
+The partition ``tme_tile`` is hardened once and placed eight times. The level
+``tme_top`` holds the eight tiles, eight list banks (``fakeram7_256x256``), the
+stream and register interfaces, the TAP and the clock and reset logic. The core
+clock is 1.125 GHz (888.889 ps) and every path is designed for it from the first
+synthesis.
+
+The top steers each header and each posted receive (entry) by context to one of
+the eight tiles. Each tile owns a list of 1,024 entry slots, which the top keeps in
+one bank of 256 words of 256 bits, four entries per word. A tile gathers a batch of
+up to B = 24 headers and then streams its list through a B x 4 array of masked
+comparators, four entries per cycle, so a full list is scanned in 256 cycles. A
+priority resolver gives each header, in arrival order, the earliest matching entry
+that no earlier header has claimed. The top merges the tiles' results into one
+stream.
+
+The ports, beat formats, registers and TAP registers are given in the interface
+specification (Waratah-TME Interface Specification). This document gives the
+architecture behind them and derives its sizes and budgets.
+
+
+1 Function
+==========
+
+1.1 Matching rule
+-----------------
+
+A key has a 16-bit context, a 16-bit source and a 32-bit tag. An entry matches a
+header when the contexts are equal and not 16'hFFFF, the entry's source is 16'hFFFF
+or equal to the header's, and the entry's tag is 32'hFFFF_FFFF or equal to the
+header's. Context 16'hFFFF marks an empty or claimed slot, so an entry with that
+context is dropped at the input and a header with it gets no match. The tile of a
+header or entry is ``context[2:0]``.
+
+1.2 Ordering and horizon
+------------------------
+
+A header sees exactly the entries of its tile that were posted before it, less
+those claimed by earlier headers or withdrawn. An entry and a header accepted in
+the same cycle count the entry first. To make this exact without holding headers
+back for entries, every header carries a horizon, its tile's 12-bit posting count
+at the moment it is accepted, and the comparators mask every slot at or past it.
+The posting count runs modulo 4096, four times the list size. A slot at posting
+index p is visible to horizon h when ((h - p) mod 4096) lies in 1 to 2048, which
+is exact because the live part of a list never spans more than 1,024 postings.
+
+Within a tile the headers are served in arrival order, and each takes the
+earliest-posted visible entry that matches. Each header gives exactly one result,
+and the results of one tile leave in arrival order. The order across tiles is free.
+
+A receive that is posted after a header was accepted cannot be given to that
+header, even when the header's no-match result has not left yet. Every result
+carries the header's horizon, and the WITHDRAW register command removes one posted
+entry between scans and reports whether it was still live. Software uses the two
+to repair this race.
+
+1.3 Slots and capacity
+----------------------
+
+Entries take slots in posting order, modulo 1,024, from slot 0 after reset. The
+list is a ring from the head word to the tail. A claimed or withdrawn slot becomes
+a hole. The head moves by whole words, only once all four slots of the head word
+are holes, so the tail never enters the head's word and the four lanes of a word
+are always in posting order.
+
+Holes inside the ring are not reused. The bank has one port and no write mask, and
+a result's handle is its slot, so entries cannot be moved to close holes. Capacity
+therefore counts from the oldest live entry's word, and one long-lived entry at the
+head holds the whole ring behind it. This is a known limitation of the design.
+
+An entry whose tile has no free slot is refused. It is taken from the stream and
+counted, and a sticky error flag is set, so a full tile never stalls the entry
+stream for the other seven. Software reads each tile's free slots and keeps its own
+list for a tile that has none. The entry stream is held back only for a few cycles
+of bank contention, while an append queue is nearly full.
+
+
+2 Batch and scan sequence
+=========================
+
+2.1 Batches
+-----------
+
+A tile holds two sets of B headers, the gather buffer and the active batch. While
+one batch is scanned the next one gathers. Once every claim of the previous batch
+has been accepted, the tile swaps the two and asks its bank controller for a scan
+up to the new batch's highest horizon, which is its last header's. Batches fill
+under load, and a lone header waits one scan.
+
+The bank controller starts the scan when its claims and read-modify-writes are
+finished, any withdraw is done, and every entry below that horizon has been written
+to the bank. It then reads the words from the head word to the word of the last
+visible posting, at least one word. The tile's stage 0 loads only on the registered
+read-valid, so the bank's output is never used in a cycle in which it was not read.
+
+2.2 Tail register and bank writes
+---------------------------------
+
+The bank controller keeps a copy of each tile's tail word in a 256-bit tail
+register. Appends, claims and withdraws that hit the tail word update the register,
+so every bank write of the tail word is a plain whole-word write without a read.
+Lanes past the tail are written with context 16'hFFFF. Such a write takes one cycle
+from a running scan, which pauses with read-valid low.
+
+A claim or withdraw of any other word is a read-modify-write of two cycles. The
+word is read, the lane's context is set to 16'hFFFF in the read data, and the word
+is written in the next cycle. These run only between scans. Each cycle the bank
+controller serves one request, in the priority order below.
+
+========  ==========================================================
+Priority  Request
+========  ==========================================================
+1         Whole-word write of the tail word (when it fills, or a flush
+          before a scan)
+2         Write cycle of a read-modify-write
+3         Read cycle of a claim or withdraw (between scans only)
+4         Scan read
+========  ==========================================================
+
+After a claim or withdraw, a full word (not the tail's) whose four lanes are holes
+is marked in a 256-bit empty-word map. The head moves one word per cycle while the
+head word is marked, and clears the mark. Entries reach the bank controller through
+a four-deep append queue per tile, and ``s_ent_tready`` (registered) falls while any
+queue holds three or more, which covers its one-cycle lag.
+
+The bank contents are not cleared by reset. After ``rst_n`` every old word lies past
+every horizon, and the first write of a word is a whole-word write with context
+16'hFFFF in the lanes not yet posted.
+
+2.3 Withdraw
+------------
+
+A WITHDRAW command names a tile and a slot. The bank controller carries it out
+between two scans of that tile, after the claims of the scans that have ended and
+after the slot's entry (if it is still queued) has reached the tail register. It
+clears the lane and reports whether the slot held a posted entry that was neither
+claimed nor withdrawn. A slot is therefore either given to one header or reported
+live by one withdraw, never both.
+
+
+3 Units and pipeline
+====================
+
+The units of each level are listed below.
+
+=======  ================  ===================================================================
+Level    Unit              Function
+=======  ================  ===================================================================
+tile     ``tile_batch``    Gather buffer and active batch, B x (key, sequence, horizon) each,
+                           loaded by clock-gated slot and swapped by one enable
+tile     ``tile_match``    S = B / 4 match stages of four headers each
+tile     ``tile_result``   Results in arrival order, one per cycle, and the claims
+tile     ``tile_ctrl``     Batch state and the scan handshake with the bank controller
+top      ``hdr_ingress``   Skid buffer, steering, a two-deep queue per tile, horizon stamp
+top      ``ent_ingress``   Skid buffer, steering, drop and refusal, posting count per tile,
+                           a four-deep append queue per tile
+top      ``bank_ctrl``     One per tile. Ring pointers, tail register, empty-word map, scan
+                           address stream, read-modify-write and withdraw, behind ``tme_bank``
+top      ``res_merge``     Round robin of the eight result streams into ``m_res``
+top      ``csr``           AXI4-Lite registers on ``axil_clk``
+top      ``tap``           IEEE 1149.1 TAP with IDCODE, BYPASS, SCAN_CFG and STATUS
+top      ``clk_ctrl``      Phase counter, quiet window, se register, the group and tile clock
+                           gates, and the glitch-free clock switch of the register domain
+top      ``rst_sync``      Reset synchronizers and their distribution registers
+top      ``sync``          Two-flop synchronizers
+=======  ================  ===================================================================
+
+``tme_bank`` wraps ``fakeram7_256x256``, which has one port, registered read data
+and no write mask. Its chip enable is held low while se is 1.
+
+Each match stage holds a copy of the entry word (256 bits, its posting position and
+four claim bits), 16 comparators with their horizon masks, a register for the 16
+match bits, and a resolver slice for its four headers. The word moves one stage per
+cycle, so a header sees the list words in order and after every earlier header.
+Compare and resolve take separate cycles. The resolver slice works through its four
+headers in series, earliest lane first, and the claim bits travel with the word one
+cycle behind the data. Header 4s + i is final once the scan's last word has passed
+the resolver of stage s.
+
+The latency of the first result is planned as follows, counted from the cycle that
+presents the batch's final read address to the bank.
+
+=======================================  ===========
+Step                                     Cycles
+=======================================  ===========
+Bank read, data at the tile's pins       1
+Stage 0 word register                    1
+Match register of stage 0                1
+Resolver of stage 0, header 0 final      1
+Result register in ``tile_result``       1
+``res_merge`` arbiter and output         2
+Total                                    7
+=======================================  ===========
+
+Up to three more register stages may be added where the layout needs them, so the
+latency is planned near 10 cycles. The limit is 22 cycles, set by the receive
+pipeline that buffers the payload for a fixed time. The testbench cannot see the
+bank address, so its latency run reports an upper bound (FIGURE
+first_result_cycles). For each batch it takes the cycle of the first result, less
+the cycle of the batch's last header handshake, less one cycle for each list word
+scanned after the first, and it reports the largest value over the run.
+
+
+4 Clocks and modes
+==================
+
+The clocks and their SDC names are listed below. The names are fixed because the
+sign-off limits use them.
+
+==========================  ==================================================  ============  ==================
+Clock                       Source                                              Period        Modes
+==========================  ==================================================  ============  ==================
+``clk``                     port ``clk``                                        0.888889 ns   all
+``axil_clk``                port ``axil_clk``, clk / 2 from the SoC clock       1.777778 ns   all
+                            generator, rising with every other ``clk`` edge
+``tck``                     port ``tap_tck``, asynchronous                      20 ns         all
+``shift_clk0`` to ``3``     generated from ``clk`` at group gate p, edges       3.555556 ns   shift
+                            {1 + 2p, 2 + 2p, 9 + 2p}
+tile ``clk``                tile port ``clk``                                   0.888889 ns   func, capture
+tile ``shift_clk``          tile port ``clk``                                   3.555556 ns   shift
+==========================  ==================================================  ============  ==================
+
+``clk`` feeds ``clk_ctrl``, the reset and SCAN_CFG synchronizers, the top group
+clock gate (the top's own scanned flops and the eight banks) and the eight tile
+clock gates. In func and capture every gate passes ``clk``, and the register domain
+runs on ``axil_clk`` through the clock switch. Keeping ``axil_clk`` in capture
+keeps the register paths and ports at their functional timing.
+
+In shift (scan_mode 1, se 1) the phase counter runs 0, 1, 2, 3. Tile t's gate opens
+in phase SCAN_CFG.phase[t], whose reset value is the tile's column (t mod 4), and
+the top group gate opens in phase 0. Each group thus shifts at a quarter of the core
+clock, and adjacent groups are one core period apart. The clock switch gives the
+register domain the phase-0 shift clock, because its flops are on the top's own
+chains.
+
+The scan enable is registered in ``clk_ctrl`` (se = ``scan_en`` and scan_mode) and
+fans out to every scanned flop. Whenever se changes, every top and tile gate closes
+for a quiet window of 8 ``clk`` cycles. In that time se settles at every flop and
+the clock switch changes over, and the paths from the se register are timed as
+multicycle paths for that reason. An assertion checks that no gated clock
+edge falls within the window. After the window, shift restarts at phase 0, and
+capture passes ``clk``.
+
+
+5 Resets
+========
+
+Each domain has its own reset. ``rst_n`` and ``axil_rst_n`` pass through two-flop
+synchronizers that synchronize both assertion and release. They are then
+distributed through registers as ordinary synchronous signals that timing covers.
+No ASAP7 scan flop has an asynchronous reset, and a reset asserted asynchronously
+into a synchronous-reset design could emit a false result. The TAP keeps an
+asynchronous ``tap_trst_n``, because its flops are not scanned.
+
+A reset of one domain alone does the following.
+
+``rst_n``
+  Clears every core-domain flop. Every list becomes empty with its posting count and
+  head at 0. Batches, queues, results in flight, counters, sticky errors and the
+  withdraw state are cleared, and headers and entries in flight are lost without a
+  result. The register interface, the TAP and SCAN_CFG are untouched.
+
+``axil_rst_n``
+  Clears the AXI4-Lite interface and CONTROL. The core domain keeps running.
+
+``tap_trst_n``
+  Puts the TAP in Test-Logic-Reset, loads IDCODE into the IR and resets the SCAN_CFG
+  update stage, so scan_mode returns to 0. The core and register domains are
+  untouched, apart from the mode change.
+
+Each minimum length covers every stage that the reset must clear. It is derived
+below.
+
+====================  =============================================================  ==============
+Reset                 Stage                                                          Cycles
+====================  =============================================================  ==============
+``rst_n``             Two-flop synchronizer                                          2
+..                    Distribution registers and the clearing edge at every flop     4
+..                    Quiet window, when se has just changed and no gate is open     8
+..                    One ``axil_clk`` cycle, so that a register command already     2
+                      held is not taken after the release
+..                    Minimum length                                                 16 ``clk``
+``axil_rst_n``        Two-flop synchronizer                                          2
+..                    Quiet window (8 ``clk`` cycles), while the clock switch        4
+                      gives no edge
+..                    Distribution register and the clearing edge                    2
+..                    Minimum length                                                 8 ``axil_clk``
+``tap_trst_n``        Asynchronous clear of the TAP flops                            pulse width
+..                    scan_mode reaching se (synchronizer 2, se register 1) and the  11 ``clk``
+                      quiet window (8), 9.8 ns in all
+..                    Minimum length, with margin for recovery against ``tap_tck``   2 ``tck`` (40 ns)
+====================  =============================================================  ==============
+
+The same stages bound the entry into and exit from reset as seen at the ports. The
+core domain is in reset at most 6 cycles after ``rst_n`` falls, and every port
+accepts a transfer within 8 cycles of its clock after its reset rises.
+
+
+6 Scan architecture and stagger
+===============================
+
+Each tile has 16 chains, within 5% of each other in length (about 420 flops each,
+planned). Every tile chain starts with a lockup latch (``DHLx1``, transparent high
+on the tile clock), which holds the sender's old bit until the receiving tile's own
+edge. Where the phase steps up along a chain, the chain behaves as a plain shift
+register. Where it steps down, the hop is still free of races, but the receiving
+tile takes the bit one shift cycle later, so the chain is one bit longer at the
+pins. A hop between equal phases fails hold and is not allowed.
+
+The top chains are arranged so that every crossing steps the phase up at the reset
+setting.
+
+============  ==============================================  ==============
+Top chains    Route                                           Phases
+============  ==============================================  ==============
+0 to 15       Tile chain i through tiles 0, 1, 2, 3           0, 1, 2, 3
+16 to 31      Tile chain i - 16 through tiles 4, 5, 6, 7      0, 1, 2, 3
+32 to 35      The top's own flops                             0
+============  ==============================================  ==============
+
+The top's chains are also balanced to within 5%, and TOP_CHAINS is set after the
+first synthesis to reach that. The TAP, the test data registers, ``clk_ctrl``, the
+clock switch and the first stages of the synchronizers are not scanned. The chain
+rules for the test team are given in the test notes (Waratah-TME Test Notes).
+
+The requirement is 700 ps between the shift clock arrivals of adjacent phase groups
+at every tile flop, which keeps the tiles' shift edges apart for the package.
+Adjacent phases are one core period (888.9 ps) apart at their gates, so the skew
+between the group trees must stay under 888.9 - 700 = 188 ps. Each phase group
+holds two tiles at the reset setting (tiles t and t + 4).
+
+In shift the chain data toggles every comparator input, so shift power can rival
+full load. Scan shift with random data on every chain is therefore one of the two
+IR-drop workloads.
+
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile is L-shaped. A notch at its spine-side corner holds the top's bank for
+that tile, which keeps the 256-bit entry stream short. The sizes follow from the
+cell area and from the bank.
+
+=================================  ======================================================
+Item                               Derivation
+=================================  ======================================================
+Cells                              About 26,000 instances, about 4,000 um2 (estimate)
+Core at 52% utilization            4,000 / 0.52 = 7,692 um2, taken as the 7,706 um2 L
+Bank ``fakeram7_256x256``          33.25 x 84 um, pins on one long edge (M4)
+Notch                              42 x 92 um, the bank upright with 8.75 um and 8 um
+                                   of clearance
+Bounding box                       7,706 + 3,864 = 11,570 um2, 89 x 130 um
+Notch share of the box             3,864 / 11,570 = 33%
+Far arm                            89 x 38 um = 3,382 um2
+Side arm                           47 x 92 um = 4,324 um2, beside the notch
+=================================  ======================================================
+
+ASAP7 allows only R0, MX, MY and R180 for the bank, so it cannot be turned by 90
+degrees. It stands upright in the notch with its pin edge facing the side arm, which
+is the notch's vertical inner edge. The entry pins (``ent_*``) sit on that edge,
+opposite the bank's output pins, and the claim pins (``claim_*``) on the notch's
+horizontal inner edge. The header, result, clock and scan pins sit on the side
+arm's spine edge. The array and resolver fill the two arms with stage 0 next to the
+entry pins, which is where each entry bit fans out to 24 comparators.
+
+The L-shape is built on a rectilinear core, and the tile's abstract leaves the
+notch free on every layer. No top cell other than the bank is placed in the notch.
+
+7.2 Top
+-------
+
+The top is a rectangle with the tiles in two rows of four along a central spine.
+Tiles 0 to 3 form the upper row (R0) and tiles 4 to 7 the mirrored lower row (MX).
+The channels between tiles are 10 um (at most 12 um) and the spine is 24 um. The
+die comes to about 4 x 89 + 3 x 10 = 386 um by 2 x 130 + 24 = 284 um before the
+edge margins, about 400 x 300 um, and the floorplan script sets the final figure.
+
+The spine holds the eight bank controllers, each next to its bank, the ingress
+units, the merge, the registers, the TAP and the clock control. The stream and
+AXI4-Lite pins sit at one end of the spine, and the TAP and scan pins at the other.
+
+7.3 Layers and power
+--------------------
+
+The tiles route on M1 to M6, with their grid and supply pins on M6. The top routes
+on M7 over the tiles and on M1 to M7 in the spine. M8 and M9 carry a mesh fed from
+a bump array at 50 um pitch over the whole block, with VDD and VSS alternating, so
+bumps of one rail are about 71 um apart. Each bump is given to sign-off as feed
+points on the M9 straps under its pad. The M8 and M9 widths are sized from an early
+IR-drop run.
+
+The sign-off overlap test compares bounding boxes, so it reports each bank against
+its tile although they do not overlap. That item stands on the pending list as a
+tool fault, covered by a notch clearance check of the project's own, and the top is
+not signed off while it stands.
+
+
+8 Budgets
+=========
+
+The budgets and their derivations are listed below. Figures that rest on the
+bank's typical-only model are estimates.
+
+=======================  ======================================  ================================================
+Item                     Budget                                  Derivation
+=======================  ======================================  ================================================
+Stage logic              about 660 ps at SS                      888.9 ps less 27 ps uncertainty is 862 ps, or
+                                                                 821 ps after the 5% derate. A loaded clock-to-Q
+                                                                 of about 140 ps and about 20 ps of setup leave
+                                                                 about 660 ps
+Tile stage               compare (about 7 levels) and resolve    The two together (about 19 levels) do not fit
+                         (about 13 levels) in separate cycles    in 660 ps
+Bank read                240 ps clock to output (estimate)       218 ps in the typical view, derated by 10%.
+                                                                 About 600 ps remain for the wire to stage 0
+Bank inputs              50 ps of hold                           The bank's clock branch must not arrive after
+                                                                 its controller's flops
+First result             at most 22 cycles, planned near 10      Section 3
+Batch period             256 + 2.25 B + S + 7 cycles,            256 scan reads, B / 4 whole-word appends,
+                         323 at B = 24                           two cycles per claimed word (at worst one word
+                                                                 per header), S stages and 7 cycles of handshake
+                                                                 and read latency
+Throughput               8,000 B / (280 + 2.25 B) headers per    Eight tiles of B headers per period, with 280
+                         1,000 cycles, 575 at B = 24             covering 256 + S + 7 up to B = 28. At 1.125 GHz
+                                                                 this is 647 M headers/s, above the 595 M
+                                                                 frames/s of a 400G port at 64 bytes
+Cells                    tile about 26,000, top about 16,000     8 x 26,000 + 16,000 = 224,000 in all
+                         of its own
+IR drop                  0.4% tile, 2.0% top                     3% at 1.25 times the power is 2.4% at the
+                                                                 measured power. The top's share carries the
+                                                                 mesh between bumps and the paired banks
+SLVT                     at most 25% of cells at each level      Requirement
+=======================  ======================================  ================================================
+
+The throughput is measured in the testbench's sustained run, with every tile on
+full batches and one new entry for each claimed one (FIGURE headers_per_kcycle,
+with FIGURE batch_headers giving B). The same run gives the activity for the
+full-load power. Each bank counts as 8 mW in both IR workloads, added to the bank
+view's own power, which is conservative.
+
+
+9 Protocol models
+=================
+
+The list protocol (slot reservation, horizons, appends during and between scans,
+claims, withdraws and the read-modify-write between scans) is model-checked in
+Murphi. One model covers the messages between the tile, the bank controller and
+the ingress units, and a message that a state does not expect is an error. The
+other steps the bank pipeline cycle by cycle with its tables, stalls and bypasses.
+Both check ownership of each slot, data, order and deadlock. They run at the
+smallest size at which requests collide: one tile, two headers, three entries and
+two words of two slots. They leave out four-slot words, more than one tile, and the
+AXI4-Lite and TAP interfaces. The models are run by ``make model``. Their findings
+and the decisions taken on them are recorded here once they have run.
+
+
+10 Status
+=========
+
+The RTL is not yet frozen. No figure in this document has been measured yet, and
+the budgets above are planned figures.

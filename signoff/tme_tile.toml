@@ -1,0 +1,37 @@
+# ============================================================================
+# tme_tile.toml                 Sign-off configuration of the match tile
+# ============================================================================
+
+include = "signoff/tme_tile.limits.toml"
+design  = "designs/tme_tile.json"
+
+[files]
+synth = "build/tme_tile/synth/tme_tile.v"
+odb   = "build/tme_tile/final/tme_tile.odb"
+gds   = "build/tme_tile/final/tme_tile.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tme_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tme_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/tme_tile/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains are stitched after placement"
