@@ -1,0 +1,386 @@
+// ============================================================================
+// bank_ctrl.sv                  List ring, scan stream and bank access
+// ============================================================================
+
+module bank_ctrl
+  import tme_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   se,
+
+  input  logic                   append_valid,
+  output logic                   append_ready,
+  input  logic [KEY_BITS-1:0]    append_key,
+  input  logic [POS_BITS-1:0]    posted_count,
+  output logic [POS_BITS-1:0]    head_pos,
+
+  input  logic                   scan_req,
+  input  logic [POS_BITS-1:0]    scan_top,
+  output logic                   scan_ack,
+  output logic                   ent_valid,
+  output logic [POS_BITS-1:0]    ent_pos,
+  output logic                   ent_last,
+
+  input  logic                   claim_valid,
+  output logic                   claim_ready,
+  input  logic [SLOT_BITS-1:0]   claim_slot,
+
+  input  logic                   withdraw_request,
+  input  logic [SLOT_BITS-1:0]   withdraw_slot,
+  output logic                   withdraw_done,
+  output logic                   withdraw_live,
+
+  output logic                   bank_ce,
+  output logic                   bank_we,
+  output logic [7:0]             bank_addr,
+  output logic [WORD_BITS-1:0]   bank_wdata,
+  input  logic [WORD_BITS-1:0]   bank_rdata
+);
+
+  localparam int WORD_POS_BITS = POS_BITS - 2;
+
+  // Tail register and ring
+  logic [LANES-1:0][KEY_BITS-1:0]  tail_word;
+  logic [LANES-1:0]                lane_clk;
+  logic [LANES-1:0]                lane_load;
+  logic [LANES-1:0]                lane_append;
+  logic [LANES-1:0]                lane_remove;
+  logic [LANES-1:0]                tail_live;
+  logic [POS_BITS-1:0]             tail_pos;
+  logic [POS_BITS-1:0]             flushed_pos;
+  logic [POS_BITS-1:0]             used;
+  logic [7:0]                      tail_address;
+  logic                            word_full;
+  logic                            tail_pending;
+
+  logic [1:0]                      append_lane;
+  logic                            append_take;
+  logic                            append_fills;
+
+  logic [WORD_POS_BITS-1:0]        head_word;
+  logic [WORDS-1:0]                empty_map;
+  logic [WORDS-1:0]                map_clear;
+  logic [WORDS-1:0]                map_set;
+  logic                            head_advance;
+
+  // Claims and withdraws
+  logic                            claim_pending;
+  logic [SLOT_BITS-1:0]            claim_held;
+  logic                            withdraw_pending;
+  logic [SLOT_BITS-1:0]            withdraw_held;
+  logic [POS_BITS-1:0]             withdraw_after;
+  logic [POS_BITS-1:0]             withdraw_lag;
+
+  logic                            op_ready;
+  logic [SLOT_BITS-1:0]            op_slot;
+  logic [SLOT_BITS-1:0]            op_offset;
+  logic                            op_in_range;
+  logic                            op_tail_hit;
+  logic                            op_tail;
+  logic                            op_skip;
+  logic                            op_read;
+  logic                            op_done;
+  logic                            tail_lane_live;
+
+  logic                            rmw_write;
+  logic                            rmw_withdraw;
+  logic [SLOT_BITS-1:0]            rmw_slot;
+  logic [LANES-1:0][KEY_BITS-1:0]  rmw_read;
+  logic [LANES-1:0][KEY_BITS-1:0]  rmw_merged;
+  logic [LANES-1:0]                rmw_lane;
+  logic [LANES-1:0]                rmw_live;
+  logic [LANES-1:0]                rmw_hole;
+  logic                            rmw_lane_live;
+  logic                            rmw_empty;
+
+  // Scan
+  logic [POS_BITS-1:0]             flush_lag;
+  logic [POS_BITS-1:0]             cover_lag;
+  logic                            flushed;
+  logic                            flush;
+  logic                            tail_write;
+  logic                            grant;
+  logic [WORD_POS_BITS-1:0]        last_word;
+  logic [WORD_POS_BITS-1:0]        span;
+  logic [WORD_POS_BITS-1:0]        scan_end_next;
+  logic                            scan_active;
+  logic [WORD_POS_BITS-1:0]        scan_word;
+  logic [WORD_POS_BITS-1:0]        scan_end;
+  logic                            scan_read;
+
+  assign head_pos = {head_word, 2'b00};
+  assign used     = tail_pos - head_pos;
+
+  // ==========================================================================
+  // Appends
+  // ==========================================================================
+
+  // The word that an entry fills is written in the next cycle, which must
+  // not be the write cycle of a read-modify-write started now.
+  assign append_lane  = tail_pos[1:0];
+  assign append_ready = ~((append_lane == 2'd3) & op_read);
+  assign append_take  = append_valid & append_ready;
+  assign append_fills = append_take & (append_lane == 2'd3);
+
+  // ==========================================================================
+  // Claim and withdraw selection
+  // ==========================================================================
+
+  assign claim_ready = ~claim_pending;
+
+  // A withdraw waits until every entry posted before it has reached the
+  // tail register.
+  assign withdraw_lag = tail_pos - withdraw_after;
+
+  assign op_ready = (claim_pending | (withdraw_pending & ~withdraw_lag[POS_BITS-1]))
+                    & ~scan_active & ~rmw_write;
+  assign op_slot  = claim_pending ? claim_held : withdraw_held;
+
+  // Only a withdraw can name a slot outside the list.
+  assign op_offset   = op_slot - head_pos[SLOT_BITS-1:0];
+  assign op_in_range = claim_pending | (POS_BITS'(op_offset) < used);
+
+  // The tail word holds an entry once the tail has left lane 0. Before that
+  // its address may still hold the head word of a full list.
+  assign op_tail_hit = (append_lane != 2'd0) & (op_slot[SLOT_BITS-1:2] == tail_pos[SLOT_BITS-1:2]);
+
+  assign op_tail = op_ready & op_in_range & op_tail_hit;
+  assign op_skip = op_ready & ~op_in_range;
+  assign op_read = op_ready & op_in_range & ~op_tail_hit & ~tail_write;
+  assign op_done = op_tail | op_skip | op_read;
+
+  assign tail_lane_live = tail_live[op_slot[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_pending    <= 1'b0;
+      withdraw_pending <= 1'b0;
+    end else begin
+      if (claim_valid && claim_ready) begin
+        claim_pending <= 1'b1;
+      end else if (op_done) begin
+        claim_pending <= 1'b0;
+      end
+
+      if (withdraw_request) begin
+        withdraw_pending <= 1'b1;
+      end else if (op_done && !claim_pending) begin
+        withdraw_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_valid && claim_ready) begin
+      claim_held <= claim_slot;
+    end
+    if (withdraw_request) begin
+      withdraw_held  <= withdraw_slot;
+      withdraw_after <= posted_count;
+    end
+  end
+
+  // ==========================================================================
+  // Tail register
+  // ==========================================================================
+
+  // A filled word and every removal are written to the bank in the next
+  // cycle, and a partly filled word before a scan that needs it, always as a
+  // whole word without a read. Unwritten lanes hold all ones (context FFFF),
+  // so the first write of a word after reset or after the ring wraps leaves
+  // no stale entry.
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    assign lane_append[k] = append_take & (append_lane == 2'(k));
+    assign lane_remove[k] = op_tail & (op_slot[1:0] == 2'(k));
+    assign lane_load[k]   = ~rst_n | word_full | lane_append[k] | lane_remove[k];
+    assign tail_live[k]   = tail_word[k][63:48] != EMPTY_CONTEXT;
+
+    tme_clk_gate u_gate (
+      .clk       (clk),
+      .enable    (lane_load[k]),
+      .test_en   (se),
+      .gated_clk (lane_clk[k])
+    );
+
+    logic [KEY_BITS-1:0] stored;
+
+    always_ff @(posedge lane_clk[k]) begin
+      stored <= (rst_n & lane_append[k]) ? append_key : '1;
+    end
+
+    assign tail_word[k] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_pos     <= '0;
+      flushed_pos  <= '0;
+      word_full    <= 1'b0;
+      tail_pending <= 1'b0;
+    end else begin
+      tail_pos     <= tail_pos + POS_BITS'(append_take);
+      word_full    <= append_fills;
+      tail_pending <= append_fills | op_tail;
+      if (tail_write) begin
+        flushed_pos <= tail_pos;
+      end
+    end
+  end
+
+  // A full word waits for its write while the tail already points past it.
+  assign tail_address = tail_pos[SLOT_BITS-1:2] - 8'(word_full);
+
+  // ==========================================================================
+  // Read-modify-write
+  // ==========================================================================
+
+  assign rmw_read = bank_rdata;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_rmw_lane
+    assign rmw_lane[k]   = rmw_slot[1:0] == 2'(k);
+    assign rmw_merged[k] = rmw_read[k] | {KEY_BITS{rmw_lane[k]}};
+    assign rmw_live[k]   = rmw_read[k][63:48] != EMPTY_CONTEXT;
+    assign rmw_hole[k]   = rmw_lane[k] | ~rmw_live[k];
+  end
+
+  assign rmw_lane_live = rmw_live[rmw_slot[1:0]];
+  assign rmw_empty     = rmw_write & rmw_lane_live & (&rmw_hole);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rmw_write <= 1'b0;
+    end else begin
+      rmw_write <= op_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_read) begin
+      rmw_slot     <= op_slot;
+      rmw_withdraw <= ~claim_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      withdraw_done <= 1'b0;
+      withdraw_live <= 1'b0;
+    end else begin
+      withdraw_done <= (rmw_write & rmw_withdraw) | ((op_tail | op_skip) & ~claim_pending);
+      withdraw_live <= rmw_write ? rmw_lane_live : (op_tail & tail_lane_live);
+    end
+  end
+
+  // ==========================================================================
+  // Head and empty-word map
+  // ==========================================================================
+
+  // A word is marked once, by the change that removes its last live entry,
+  // and the head clears the mark as it passes.
+  assign head_advance = empty_map[head_word[7:0]];
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_map
+    assign map_clear[w] = head_word[7:0] == 8'(w);
+    assign map_set[w]   = rmw_empty & (rmw_slot[SLOT_BITS-1:2] == 8'(w));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_word <= '0;
+      empty_map <= '0;
+    end else begin
+      head_word <= head_word + WORD_POS_BITS'(head_advance);
+      empty_map <= (empty_map & ~map_clear) | map_set;
+    end
+  end
+
+  // ==========================================================================
+  // Flush and scan grant
+  // ==========================================================================
+
+  assign flush_lag = flushed_pos - scan_top;
+  assign cover_lag = tail_pos - scan_top;
+  assign flushed   = ~flush_lag[POS_BITS-1];
+
+  assign flush      = scan_req & ~scan_active & ~flushed & ~cover_lag[POS_BITS-1] & ~rmw_write;
+  assign tail_write = tail_pending | flush;
+
+  assign grant = scan_req & ~scan_active & flushed & ~tail_pending & ~claim_pending
+                 & ~withdraw_pending & ~rmw_write;
+
+  // A batch whose horizon lies at or before the head still scans the head
+  // word.
+  assign last_word     = WORD_POS_BITS'((scan_top - POS_BITS'(1)) >> 2);
+  assign span          = last_word - head_word;
+  assign scan_end_next = (span < WORD_POS_BITS'(WORDS)) ? last_word : head_word;
+
+  assign scan_read = scan_active & ~tail_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_ack    <= 1'b0;
+    end else begin
+      scan_ack <= grant;
+      if (grant) begin
+        scan_active <= 1'b1;
+      end else if (scan_read && (scan_word == scan_end)) begin
+        scan_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      scan_word <= head_word;
+      scan_end  <= scan_end_next;
+    end else if (scan_read) begin
+      scan_word <= scan_word + WORD_POS_BITS'(1);
+    end
+  end
+
+  // ==========================================================================
+  // Scan stream to the tile
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_valid <= 1'b0;
+      ent_last  <= 1'b0;
+    end else begin
+      ent_valid <= scan_read;
+      ent_last  <= scan_read & (scan_word == scan_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_read) begin
+      ent_pos <= {scan_word, 2'b00};
+    end
+  end
+
+  // ==========================================================================
+  // Bank port
+  // ==========================================================================
+
+  always_comb begin
+    bank_we    = 1'b0;
+    bank_addr  = scan_word[7:0];
+    bank_wdata = tail_word;
+    if (tail_write) begin
+      bank_we   = 1'b1;
+      bank_addr = tail_address;
+    end else if (rmw_write) begin
+      bank_we    = 1'b1;
+      bank_addr  = rmw_slot[SLOT_BITS-1:2];
+      bank_wdata = rmw_merged;
+    end else if (op_read) begin
+      bank_addr = op_slot[SLOT_BITS-1:2];
+    end
+  end
+
+  // The bank is idle, and its inputs are not enabled, while se is high.
+  assign bank_ce = (tail_write | rmw_write | op_read | scan_read) & ~se;
+
+endmodule

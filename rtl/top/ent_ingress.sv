@@ -1,0 +1,128 @@
+// ============================================================================
+// ent_ingress.sv                Entry input, posting and append queues
+// ============================================================================
+
+module ent_ingress
+  import tme_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             se,
+
+  input  logic                             s_ent_tvalid,
+  output logic                             s_ent_tready,
+  input  logic [KEY_BITS-1:0]              s_ent_tdata,
+
+  input  logic [TILES-1:0][POS_BITS-1:0]   head_pos,
+  output logic                             post_valid,
+  output logic [2:0]                       post_tile,
+  output logic [TILES-1:0][POS_BITS-1:0]   posted_count,
+
+  output logic [TILES-1:0]                 append_valid,
+  input  logic [TILES-1:0]                 append_ready,
+  output logic [TILES-1:0][KEY_BITS-1:0]   append_key,
+
+  output logic                             ent_posted,
+  output logic                             ent_dropped,
+  output logic                             ent_refused,
+  output logic [2:0]                       refused_tile
+);
+
+  logic                            in_valid;
+  logic [KEY_BITS-1:0]             in_key;
+  logic                            in_reserved;
+  logic [TILES-1:0][POS_BITS-1:0]  used;
+  logic [TILES-1:0]                full;
+
+  logic [TILES-1:0]                queue_push;
+  logic [TILES-1:0]                queue_pop;
+  logic [TILES-1:0][2:0]           queue_count;
+  logic [TILES-1:0][2:0]           queue_count_next;
+  logic [TILES-1:0]                queue_high;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_ent_tvalid & s_ent_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_ent_tvalid && s_ent_tready) begin
+      in_key <= s_ent_tdata;
+    end
+  end
+
+  // ==========================================================================
+  // Drop, refusal and posting
+  // ==========================================================================
+
+  // A list holds at most 1,024 entries, so bit 10 of the posted length is
+  // set exactly when the tile is full.
+  for (genvar t = 0; t < TILES; t++) begin : g_full
+    assign used[t] = posted_count[t] - head_pos[t];
+    assign full[t] = used[t][10];
+  end
+
+  assign in_reserved  = in_key[63:48] == EMPTY_CONTEXT;
+  assign post_tile    = in_key[50:48];
+  assign post_valid   = in_valid & ~in_reserved & ~full[post_tile];
+
+  assign ent_posted   = post_valid;
+  assign ent_dropped  = in_valid & in_reserved;
+  assign ent_refused  = in_valid & ~in_reserved & full[post_tile];
+  assign refused_tile = post_tile;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (!rst_n) begin
+        posted_count[t] <= '0;
+      end else if (post_valid && (post_tile == 3'(t))) begin
+        posted_count[t] <= posted_count[t] + POS_BITS'(1);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Append queues
+  // ==========================================================================
+
+  for (genvar t = 0; t < TILES; t++) begin : g_queue
+    assign queue_push[t] = post_valid & (post_tile == 3'(t));
+    assign queue_pop[t]  = append_valid[t] & append_ready[t];
+
+    tme_queue #(
+      .WIDTH (KEY_BITS),
+      .DEPTH (4)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_en    (se),
+      .push       (queue_push[t]),
+      .push_data  (in_key),
+      .pop        (queue_pop[t]),
+      .head       (append_key[t]),
+      .count      (queue_count[t])
+    );
+
+    assign queue_count_next[t] = queue_count[t] + 3'(queue_push[t]) - 3'(queue_pop[t]);
+    assign append_valid[t]     = queue_count[t] != 3'd0;
+    assign queue_high[t]   = queue_count_next[t] >= 3'd3;
+  end
+
+  // At most two accepted entries are still on their way to a queue when
+  // ready falls, so a queue never holds more than four.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_ent_tready <= 1'b0;
+    end else begin
+      s_ent_tready <= ~(|queue_high);
+    end
+  end
+
+endmodule
