@@ -17,7 +17,8 @@ module tile_ctrl (
 
   input  logic drained,
   input  logic results_done,
-  input  logic claims_done
+  input  logic claims_done,
+  output logic claim_pending
 );
 
   typedef enum logic [2:0] {
@@ -91,5 +92,18 @@ module tile_ctrl (
 
   assign ent_scan_req = state == REQUEST;
   assign word_accept  = ent_valid & (state == SCAN);
+
+  // Withdraws and the next grant in the bank controller wait on this level.
+  // It rises after the scan grant and falls once the batch's last claim is
+  // taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_pending <= 1'b0;
+    end else if (ent_scan_ack) begin
+      claim_pending <= 1'b1;
+    end else if (claims_done) begin
+      claim_pending <= 1'b0;
+    end
+  end
 
 endmodule

@@ -33,15 +33,13 @@ module tme_tile
   input  logic                   ent_scan_ack,
   input  logic                   ent_valid,
   input  logic [WORD_BITS-1:0]   ent_data,
-  // Lane 0 of a word always has a posting index divisible by four.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [POS_BITS-1:0]    ent_pos,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [POS_BITS-1:2]    ent_pos,
   input  logic                   ent_last,
 
   output logic                   claim_valid,
   input  logic                   claim_ready,
-  output logic [SLOT_BITS-1:0]   claim_slot
+  output logic [SLOT_BITS-1:0]   claim_slot,
+  output logic                   claim_pending
 );
 
   logic                            swap;
@@ -67,18 +65,19 @@ module tme_tile
   // ==========================================================================
 
   tile_ctrl u_ctrl (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .gather_empty (gather_empty),
-    .swap         (swap),
-    .ent_scan_req (ent_scan_req),
-    .ent_scan_ack (ent_scan_ack),
-    .ent_valid    (ent_valid),
-    .ent_last     (ent_last),
-    .word_accept  (word_accept),
-    .drained      (complete[STAGES-1]),
-    .results_done (results_done),
-    .claims_done  (claims_done)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .gather_empty  (gather_empty),
+    .swap          (swap),
+    .ent_scan_req  (ent_scan_req),
+    .ent_scan_ack  (ent_scan_ack),
+    .ent_valid     (ent_valid),
+    .ent_last      (ent_last),
+    .word_accept   (word_accept),
+    .drained       (complete[STAGES-1]),
+    .results_done  (results_done),
+    .claims_done   (claims_done),
+    .claim_pending (claim_pending)
   );
 
   // ==========================================================================
@@ -113,7 +112,7 @@ module tme_tile
     .clear        (swap),
     .word_accept  (word_accept),
     .ent_data     (ent_data),
-    .ent_pos      (ent_pos[POS_BITS-1:2]),
+    .ent_pos      (ent_pos),
     .ent_last     (ent_last),
     .header_valid (active_valid),
     .key          (active_key),

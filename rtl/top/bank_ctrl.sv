@@ -19,12 +19,13 @@ module bank_ctrl
   input  logic [POS_BITS-1:0]    scan_top,
   output logic                   scan_ack,
   output logic                   ent_valid,
-  output logic [POS_BITS-1:0]    ent_pos,
+  output logic [POS_BITS-1:2]    ent_pos,
   output logic                   ent_last,
 
   input  logic                   claim_valid,
   output logic                   claim_ready,
   input  logic [SLOT_BITS-1:0]   claim_slot,
+  input  logic                   claim_pending,
 
   input  logic                   withdraw_request,
   input  logic [SLOT_BITS-1:0]   withdraw_slot,
@@ -65,12 +66,15 @@ module bank_ctrl
   logic                            head_advance;
 
   // Claims and withdraws
-  logic                            claim_pending;
+  logic                            claim_queued;
   logic [SLOT_BITS-1:0]            claim_held;
   logic                            withdraw_pending;
   logic [SLOT_BITS-1:0]            withdraw_held;
   logic [POS_BITS-1:0]             withdraw_after;
   logic [POS_BITS-1:0]             withdraw_lag;
+  logic                            withdraw_ready;
+  logic                            withdraw_finish;
+  logic                            withdraw_in_gap;
 
   logic                            op_ready;
   logic [SLOT_BITS-1:0]            op_slot;
@@ -127,19 +131,22 @@ module bank_ctrl
   // Claim and withdraw selection
   // ==========================================================================
 
-  assign claim_ready = ~claim_pending;
+  assign claim_ready = ~claim_queued;
 
   // A withdraw waits until every entry posted before it has reached the
-  // tail register.
-  assign withdraw_lag = tail_pos - withdraw_after;
+  // tail register and every claim of the last scan has been taken. While a
+  // batch waits for its grant only one withdraw runs, because each one frees
+  // slots and lets the posting count run on past the batch's horizons.
+  assign withdraw_lag   = tail_pos - withdraw_after;
+  assign withdraw_ready = withdraw_pending & ~withdraw_lag[POS_BITS-1] & ~claim_pending
+                          & ~withdraw_in_gap;
 
-  assign op_ready = (claim_pending | (withdraw_pending & ~withdraw_lag[POS_BITS-1]))
-                    & ~scan_active & ~rmw_write;
-  assign op_slot  = claim_pending ? claim_held : withdraw_held;
+  assign op_ready = (claim_queued | withdraw_ready) & ~scan_active & ~rmw_write;
+  assign op_slot  = claim_queued ? claim_held : withdraw_held;
 
   // Only a withdraw can name a slot outside the list.
   assign op_offset   = op_slot - head_pos[SLOT_BITS-1:0];
-  assign op_in_range = claim_pending | (POS_BITS'(op_offset) < used);
+  assign op_in_range = claim_queued | (POS_BITS'(op_offset) < used);
 
   // The tail word holds an entry once the tail has left lane 0. Before that
   // its address may still hold the head word of a full list.
@@ -154,19 +161,26 @@ module bank_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      claim_pending    <= 1'b0;
+      claim_queued     <= 1'b0;
       withdraw_pending <= 1'b0;
+      withdraw_in_gap  <= 1'b0;
     end else begin
       if (claim_valid && claim_ready) begin
-        claim_pending <= 1'b1;
+        claim_queued <= 1'b1;
       end else if (op_done) begin
-        claim_pending <= 1'b0;
+        claim_queued <= 1'b0;
       end
 
       if (withdraw_request) begin
         withdraw_pending <= 1'b1;
-      end else if (op_done && !claim_pending) begin
+      end else if (op_done && !claim_queued) begin
         withdraw_pending <= 1'b0;
+      end
+
+      if (grant) begin
+        withdraw_in_gap <= 1'b0;
+      end else if (withdraw_finish && scan_req) begin
+        withdraw_in_gap <= 1'b1;
       end
     end
   end
@@ -258,16 +272,18 @@ module bank_ctrl
   always_ff @(posedge clk) begin
     if (op_read) begin
       rmw_slot     <= op_slot;
-      rmw_withdraw <= ~claim_pending;
+      rmw_withdraw <= ~claim_queued;
     end
   end
+
+  assign withdraw_finish = (rmw_write & rmw_withdraw) | ((op_tail | op_skip) & ~claim_queued);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       withdraw_done <= 1'b0;
       withdraw_live <= 1'b0;
     end else begin
-      withdraw_done <= (rmw_write & rmw_withdraw) | ((op_tail | op_skip) & ~claim_pending);
+      withdraw_done <= withdraw_finish;
       withdraw_live <= rmw_write ? rmw_lane_live : (op_tail & tail_lane_live);
     end
   end
@@ -306,8 +322,14 @@ module bank_ctrl
   assign flush      = scan_req & ~scan_active & ~flushed & ~cover_lag[POS_BITS-1] & ~rmw_write;
   assign tail_write = tail_pending | flush;
 
-  assign grant = scan_req & ~scan_active & flushed & ~tail_pending & ~claim_pending
-                 & ~withdraw_pending & ~rmw_write;
+  // The grant waits for the head to settle. A scan started on an empty head
+  // word would still read it after the head has moved on, when a new entry
+  // can already be written into that word. A withdraw held back by the gap
+  // rule does not delay the grant.
+  assign grant = scan_req & ~scan_active & flushed & ~tail_pending & ~rmw_write
+                 & ~claim_pending & ~claim_queued
+                 & (~withdraw_pending | withdraw_in_gap)
+                 & ~head_advance;
 
   // A batch whose horizon lies at or before the head still scans the head
   // word.
@@ -328,6 +350,13 @@ module bank_ctrl
       end else if (scan_read && (scan_word == scan_end)) begin
         scan_active <= 1'b0;
       end
+    end
+  end
+
+  // Head check
+  always_ff @(posedge clk) begin
+    if (rst_n && !se) begin
+      head_settled: assert (!(head_advance && (grant || scan_active)));
     end
   end
 
@@ -356,7 +385,7 @@ module bank_ctrl
 
   always_ff @(posedge clk) begin
     if (scan_read) begin
-      ent_pos <= {scan_word, 2'b00};
+      ent_pos <= scan_word;
     end
   end
 
