@@ -16,7 +16,7 @@ module tile_ctrl (
   output logic word_accept,
 
   input  logic drained,
-  input  logic results_done,
+  input  logic batch_stored,
   input  logic claims_done,
   output logic claim_pending
 );
@@ -37,8 +37,8 @@ module tile_ctrl (
   // Batch state
   // ==========================================================================
 
-  // results and claims all out
-  assign batch_done = results_done & claims_done;
+  // results stored, claims out
+  assign batch_done = batch_stored & claims_done;
 
   always_comb begin
     state_next = state;

@@ -1,5 +1,5 @@
 // ============================================================================
-// tile_result.sv                Results and claims in arrival order
+// tile_result.sv                Result store, results and claims
 // ============================================================================
 
 module tile_result
@@ -27,28 +27,77 @@ module tile_result
   input  logic                            claim_ready,
   output logic [SLOT_BITS-1:0]            claim_slot,
 
-  output logic                            results_done,
+  output logic                            batch_stored,
   output logic                            claims_done
 );
 
-  logic [BATCH_BITS-1:0] result_index;
-  logic                  result_final;
-  logic                  result_load;
+  logic                            batch_waiting;
+  logic                            store_open;
+  logic [BATCH_BITS-1:0]           store_count;
+  logic [STAGES-1:0]               stage_loaded;
+  logic [STAGES-1:0]               stage_load;
+  logic [BATCH-1:0]                store_match;
+  logic [BATCH-1:0][SLOT_BITS-1:0] store_slot;
+  logic [BATCH-1:0][SEQ_BITS-1:0]  store_seq;
+  logic [BATCH-1:0][POS_BITS-1:0]  store_horizon;
 
-  logic [BATCH_BITS-1:0] claim_index;
-  logic                  claim_final;
-  logic                  claim_pending;
-  logic                  claim_step;
-  logic                  claim_load;
+  logic [BATCH_BITS-1:0]           result_index;
+  logic                            result_final;
+  logic                            result_load;
+
+  logic [BATCH_BITS-1:0]           claim_index;
+  logic                            claim_final;
+  logic                            claim_pending;
+  logic                            claim_step;
+  logic                            claim_load;
+
+  // ==========================================================================
+  // Result store
+  // ==========================================================================
+
+  // A new batch takes the store only after the previous batch's last result
+  // has left it, so the active batch can scan while those results drain.
+  assign store_open   = batch_waiting & (result_index == store_count);
+  assign batch_stored = ~batch_waiting & (&stage_loaded);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_waiting <= 1'b0;
+      store_count   <= '0;
+      stage_loaded  <= '0;
+    end else if (clear) begin
+      batch_waiting <= 1'b1;
+    end else if (store_open) begin
+      batch_waiting <= 1'b0;
+      store_count   <= active_count;
+      stage_loaded  <= '0;
+    end else begin
+      stage_loaded  <= stage_loaded | stage_load;
+    end
+  end
+
+  // stage copy once final
+  for (genvar s = 0; s < STAGES; s++) begin : store_stage
+    assign stage_load[s] = complete[s] & ~stage_loaded[s] & ~batch_waiting;
+
+    for (genvar i = STAGE_HEADERS * s; i < STAGE_HEADERS * (s + 1); i++) begin : store_entry
+      always_ff @(posedge clk) begin
+        if (stage_load[s]) begin
+          store_match[i]   <= matched[i];
+          store_slot[i]    <= slot[i];
+          store_seq[i]     <= active_seq[i];
+          store_horizon[i] <= active_horizon[i];
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Results
   // ==========================================================================
 
-  // final once the last word leaves the stage
-  assign result_final = complete[result_index[BATCH_BITS-1:2]];
-  assign result_load  = (result_index != active_count) & result_final & (~res_valid | res_ready);
-  assign results_done = result_index == active_count;
+  assign result_final = stage_loaded[result_index[BATCH_BITS-1:2]];
+  assign result_load  = (result_index != store_count) & result_final & (~res_valid | res_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +105,7 @@ module tile_result
       result_index <= '0;
     end else begin
       res_valid <= result_load | (res_valid & ~res_ready);
-      if (clear) begin
+      if (store_open) begin
         result_index <= '0;
       end else if (result_load) begin
         result_index <= result_index + BATCH_BITS'(1);
@@ -67,10 +116,10 @@ module tile_result
   // result register
   always_ff @(posedge clk) begin
     if (result_load) begin
-      res_match   <= matched[result_index];
-      res_slot    <= slot[result_index] & {SLOT_BITS{matched[result_index]}};
-      res_seq     <= active_seq[result_index];
-      res_horizon <= active_horizon[result_index];
+      res_match   <= store_match[result_index];
+      res_slot    <= store_slot[result_index] & {SLOT_BITS{store_match[result_index]}};
+      res_seq     <= store_seq[result_index];
+      res_horizon <= store_horizon[result_index];
     end
   end
 

@@ -45,7 +45,7 @@ module tme_tile
   logic                            swap;
   logic                            gather_empty;
   logic                            word_accept;
-  logic                            results_done;
+  logic                            batch_stored;
   logic                            claims_done;
 
   logic [BATCH_BITS-1:0]           active_count;
@@ -75,7 +75,7 @@ module tme_tile
     .ent_last      (ent_last),
     .word_accept   (word_accept),
     .drained       (complete[STAGES-1]),
-    .results_done  (results_done),
+    .batch_stored  (batch_stored),
     .claims_done   (claims_done),
     .claim_pending (claim_pending)
   );
@@ -145,7 +145,7 @@ module tme_tile
     .claim_valid    (claim_valid),
     .claim_ready    (claim_ready),
     .claim_slot     (claim_slot),
-    .results_done   (results_done),
+    .batch_stored   (batch_stored),
     .claims_done    (claims_done)
   );
 
