@@ -111,5 +111,5 @@ Each bank counts as 8 mW in both workloads.
 The stream and AXI4-Lite pins sit at one end of the central spine, and the TAP and
 scan pins at the other. They are on M4 and M6, with M7 on the long edges where the
 short edges lack room. The block routes signals on M1 to M7 and uses M8 and M9 for
-power, so chip-level routes must go around it. The die is about 400 x 300 um
-(planned, set by the floorplan script).
+power, so chip-level routes must go around it. The die is planned at about
+440 x 330 um, and the top's floorplan script sets the final figure.

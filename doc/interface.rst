@@ -177,7 +177,10 @@ no-match.
 
 An entry at posting index p lies below horizon h when ((h - p) mod 4096) is in
 the range 1 to 2048. The live part of a list never spans more than 1,024
-postings, so this test is exact.
+postings, and a tile runs at most one withdraw between two scans while a batch
+waits for its grant, so this test is exact. The specification gives the one case
+of result back-pressure that these rules leave open (Waratah-TME Specification,
+section 2.3).
 
 Every header gives exactly one result. The results of one tile leave in the
 handshake order of their headers. The order of results across tiles is free
@@ -271,6 +274,7 @@ Bits     Field           Value
 =======  ==============  =====
 7:0      BATCH           24
 11:8     TILES           8
+15:12    Zero            0
 23:16    STAGES          6
 31:24    TOP_CHAINS      4
 =======  ==============  =====
@@ -317,10 +321,15 @@ Bit    Meaning
        neither claimed nor withdrawn, and it is now removed
 =====  ===============================================================
 
-A withdraw is carried out between two scans of its tile. A withdraw of a slot
-that holds no live entry changes nothing and reports was live = 0. A posted entry
-that is still waiting in the append queue counts as live. When the withdraw makes
-the head word all holes, the head moves and TILE_FREE rises.
+A withdraw is carried out between two scans of its tile, after the claims of the
+last scan have been accepted. It takes effect before the next scan grant of its
+tile, with one exception. If another withdraw of the tile has already run while
+the batch that now waits for its grant was waiting, the new withdraw takes effect
+before the grant after that one. A withdraw of a slot that holds no live
+entry, or of a slot outside the ring from head to tail, changes nothing and
+reports was live = 0. A posted entry that is still waiting in the append queue
+counts as live. When the withdraw makes the head word all holes, the head moves
+and TILE_FREE rises.
 
 
 7 AXI4-Lite access
@@ -328,8 +337,11 @@ the head word all holes, the head moves and TILE_FREE rises.
 
 The register interface holds one read and one write at most. AW and W can arrive
 in either order or together, and the write is done once both have been taken.
-Address bits 1:0 are ignored. ``s_axil_wstrb`` selects the bytes that a write to
-CONTROL or ERROR changes. The responses are listed below.
+Address bits 1:0 are ignored. ``s_axil_wstrb`` applies per byte to CONTROL and
+ERROR. A counter clear needs ``wstrb[0]``, and a W1C write clears ERROR bits 2:0
+only with ``wstrb[0]`` and bits 15:8 only with ``wstrb[1]``. A WITHDRAW write takes
+bits 12:0 whatever the strobes, so software must write it with ``wstrb[1:0]`` set.
+The responses are listed below.
 
 ==========  =========================================================================
 Response    Given for
@@ -376,8 +388,8 @@ IDCODE holds version 1 in bits 31:28, part number 0x7E00 in bits 27:12,
 manufacturer 0 in bits 11:1 and 1 in bit 0. The manufacturer field is a parameter
 for the integrator to set.
 
-SCAN_CFG captures its update stage, so a scan returns the current setting. Its
-fields are listed below.
+In Capture-DR the shift stage of SCAN_CFG is loaded from its update stage, so a
+scan returns the current setting. Its fields are listed below.
 
 =============  ================================================================
 Bits           Field
@@ -407,9 +419,11 @@ Bits     Meaning
 15:8     Zero
 =======  ======================================================================
 
-Note that a step with equal phases sets bit 2 but is not counted in bits 4:3 or
-6:5. The chain rules that these bits check are given in the test notes (Waratah-TME
-Test Notes, section 3).
+A falling step is a strictly falling phase between adjacent tiles of one chain
+(phase[t + 1] < phase[t] along tiles 0 to 3 or along tiles 4 to 7). A step with
+equal phases sets bit 2 but is not counted in bits 4:3 or 6:5, and it adds no
+bit to the chain. The chain rules that these bits check are given in the test
+notes (Waratah-TME Test Notes, section 3).
 
 
 9 Clocks and modes
@@ -465,15 +479,18 @@ the core and register domains must be reset again before functional use.
 The behaviour at the ports for each reset is given below.
 
 ``rst_n`` alone
-  The core domain enters reset at most 6 ``clk`` cycles after ``rst_n`` falls.
-  Transfers in those cycles follow the normal rules, except that headers and
-  entries accepted in them may be lost. From then on ``s_hdr_tready``,
-  ``s_ent_tready`` and ``m_res_tvalid`` are low. Headers and entries in flight are
+  ``s_hdr_tready``, ``s_ent_tready`` and ``m_res_tvalid`` go low at the fourth
+  rising edge of ``clk`` after ``rst_n`` falls (two synchronizer flops, the
+  distribution register and the port register), and STATUS bit 0 reads 1 from the
+  third. Transfers before that follow the normal rules, except that headers and
+  entries accepted in them may be lost. Headers and entries in flight are
   lost and no result is sent for them. The register interface keeps working as
   section 7 describes, and a withdraw that was busy or waiting is abandoned.
 
 ``axil_rst_n`` alone
-  The AXI4-Lite ready and valid outputs are low while the register domain is in
+  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` go low at the third
+  rising edge of ``axil_clk`` after ``axil_rst_n`` falls, and ``s_axil_bvalid`` and
+  ``s_axil_rvalid`` at the fourth. They stay low while the register domain is in
   reset, and a transfer in flight gets no response. The core domain keeps running,
   its counters keep counting, and a command whose write was accepted before the
   reset is carried out.
@@ -520,6 +537,11 @@ Withdraw and claim of one slot             Exactly one succeeds. If a header too
                                            was live reads 1 and no later header can take the entry.
                                            Which of the two comes first is free
 Withdraw while its tile scans              Carried out after the scan, once the scan's claims are done
+WITHDRAW and a header of its tile          Free. Either the header takes the entry and was live reads
+handshaken after the write                 0, or the withdraw removes it first. The withdraw takes
+                                           effect no later than section 6 states
+Entry offered just after a claim or        The freed slots can be used once TILE_FREE shows them. An
+withdraw frees the head word               entry handshaken before that may still be refused
 WITHDRAW write while a withdraw is busy    SLVERR, and the busy withdraw goes on
 Read and write of one address in the       The read returns the value before the write
 same ``axil_clk`` cycle
@@ -562,33 +584,44 @@ Port                 Dir  Width  Edge          Description
 ``ent_scan_ack``     in   1      notch, vert.  One-cycle pulse, the scan starts
 ``ent_valid``        in   1      notch, vert.  ``ent_data`` holds a list word this cycle
 ``ent_data``         in   256    notch, vert.  List word from the bank's output pins
-``ent_pos``          in   12     notch, vert.  Posting index of lane 0 of the word
+``ent_pos``          in   10     notch, vert.  Bits 11:2 of the posting index of lane 0
 ``ent_last``         in   1      notch, vert.  Final word of the scan
 ``claim_valid``      out  1      notch, hor.   Claim valid
 ``claim_ready``      in   1      notch, hor.   Claim ready
 ``claim_slot``       out  10     notch, hor.   Claimed slot
+``claim_pending``    out  1      notch, hor.   The batch's claims are not all accepted yet
 ===================  ===  =====  ============  ===============================================
 
 Lane k of ``ent_data`` occupies bits 64k + 63 : 64k and holds the entry at posting
-index ``ent_pos`` + k. A lane with context 16'hFFFF is a hole.
+index {``ent_pos``, k}. Lane 0 of a word always has a posting index that is a
+multiple of four, so ``ent_pos`` carries only bits 11:2. A lane with context
+16'hFFFF is a hole.
 
 The tile and the top's bank controller work through the following sequence.
 
 1. The tile gathers headers on ``hdr_*`` while its previous batch is scanned.
    ``hdr_ready`` is low in reset and while the gather buffer holds B headers.
-2. Once every claim of the previous batch has been accepted, the tile closes the
-   gathered batch and raises ``ent_scan_req`` with ``ent_scan_top``. Both hold until
-   ``ent_scan_ack``.
-3. The bank controller gives ``ent_scan_ack`` once its claims and read-modify-writes
-   are finished, any withdraw is done, and every entry with posting index below
+2. Once the previous batch is in the tile's result store and all its claims have
+   been accepted, the tile closes the gathered batch and raises ``ent_scan_req``
+   with ``ent_scan_top``. Both hold until ``ent_scan_ack``.
+3. The bank controller gives ``ent_scan_ack`` only while ``claim_pending`` is low,
+   its claim queue and read-modify-write are idle, no withdraw is owed to the gap,
+   the head has stopped advancing, and every entry with posting index below
    ``ent_scan_top`` is in the bank.
-4. It then reads the words from the head word to the word of posting index
+4. ``claim_pending`` rises in the cycle after ``ent_scan_ack``. The bank controller
+   reads the words from the head word to the word of posting index
    ``ent_scan_top`` - 1, at least one word, in ring order. ``ent_valid`` is high on
    each word and ``ent_last`` on the final one. ``ent_valid`` may be low between
    words while a whole word is appended. The tile loads its stage 0 only when
    ``ent_valid`` is high.
-5. The tile sends one result per cycle on ``res_*`` in arrival order, and a claim on
-   ``claim_*`` for each matched header, in the same order.
+5. As each match stage becomes final, the tile copies its four outcomes into the
+   result store and sends a claim on ``claim_*`` for each matched header, in
+   arrival order. ``claim_pending`` falls once the last claim has been accepted,
+   and only then does the bank controller run a withdraw or grant the next scan.
+6. The tile sends the results from the store on ``res_*``, one per cycle in arrival
+   order. The next batch can be scanned while they drain, but it enters the store
+   only after the last of them has left.
 
-While the tile's ``rst_n`` is low, ``hdr_ready``, ``res_valid``, ``ent_scan_req``
-and ``claim_valid`` are low. A data output is defined only while its valid is high.
+While the tile's ``rst_n`` is low, ``hdr_ready``, ``res_valid``, ``ent_scan_req``,
+``claim_valid`` and ``claim_pending`` are low. A data output is defined only while
+its valid is high.

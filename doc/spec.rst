@@ -47,8 +47,13 @@ the same cycle count the entry first. To make this exact without holding headers
 back for entries, every header carries a horizon, its tile's 12-bit posting count
 at the moment it is accepted, and the comparators mask every slot at or past it.
 The posting count runs modulo 4096, four times the list size. A slot at posting
-index p is visible to horizon h when ((h - p) mod 4096) lies in 1 to 2048, which
-is exact because the live part of a list never spans more than 1,024 postings.
+index p is visible to horizon h when ((h - p) mod 4096) lies in 1 to 2048.
+
+This test is exact while no posting runs more than 2,048 ahead of the horizon of a
+header that is still waiting for its scan. The live part of a list never spans
+more than 1,024 postings, and the rule of one withdraw per gap (section 2.3) keeps
+withdraws from freeing slots for further postings while a batch waits for its
+grant. Section 2.3 also gives the one case that these rules leave open.
 
 Within a tile the headers are served in arrival order, and each takes the
 earliest-posted visible entry that matches. Each header gives exactly one result,
@@ -87,17 +92,45 @@ of bank contention, while an append queue is nearly full.
 2.1 Batches
 -----------
 
-A tile holds two sets of B headers, the gather buffer and the active batch. While
-one batch is scanned the next one gathers. Once every claim of the previous batch
-has been accepted, the tile swaps the two and asks its bank controller for a scan
-up to the new batch's highest horizon, which is its last header's. Batches fill
-under load, and a lone header waits one scan.
+A tile holds three buffers of B entries each. The gather buffer and the active batch each
+hold B headers (key, sequence, horizon), and the result store holds B outcomes
+(sequence, horizon, match, slot). While one batch is scanned the next one gathers,
+and the results of the batch before drain from the store. A batch goes through
+the following steps.
 
-The bank controller starts the scan when its claims and read-modify-writes are
-finished, any withdraw is done, and every entry below that horizon has been written
-to the bank. It then reads the words from the head word to the word of the last
-visible posting, at least one word. The tile's stage 0 loads only on the registered
-read-valid, so the bank's output is never used in a cycle in which it was not read.
+1. The tile swaps the gather buffer into the active batch and raises
+   ``ent_scan_req`` with ``ent_scan_top``, the batch's highest horizon, which is its
+   last header's.
+2. The bank controller grants the scan with ``ent_scan_ack`` and reads the words
+   from the head word to the word of the last visible posting, at least one word.
+   The tile raises ``claim_pending`` in the next cycle.
+3. As each match stage becomes final, the outcomes of its four headers are copied
+   from the active batch into the result store. The claims of the matched headers
+   go to the bank controller in arrival order, one per handshake.
+4. ``claim_pending`` falls once the batch's last claim has been accepted.
+5. The results leave the store one per cycle in arrival order.
+
+The next batch is swapped in once the active batch is stored and its claims are
+out, so it is scanned while the previous batch's results drain. The store takes a
+new batch only after the last result of the previous one has left it. A held
+result stream therefore stops a tile with one batch in the store, one in the array
+and a full gather buffer. Batches fill under load, and a lone header waits one
+scan.
+
+Before the store was built, a tile kept its active batch until its last result had
+passed the shared result merge, about 130 cycles per batch, and the sustained run
+gave 438 headers per 1,000 cycles against the target of 574.9. The store costs
+1,332 flops per tile.
+
+The bank controller grants a scan only when all of the following hold:
+
+- ``claim_pending`` is low, and its claim queue and read-modify-write are idle,
+- no withdraw is owed to the current gap (section 2.3),
+- the head has stopped advancing,
+- every entry below ``ent_scan_top`` has been written to the bank.
+
+The tile's stage 0 loads only on the registered read-valid, so the bank's output is
+never used in a cycle in which it was not read.
 
 2.2 Tail register and bank writes
 ---------------------------------
@@ -105,8 +138,10 @@ read-valid, so the bank's output is never used in a cycle in which it was not re
 The bank controller keeps a copy of each tile's tail word in a 256-bit tail
 register. Appends, claims and withdraws that hit the tail word update the register,
 so every bank write of the tail word is a plain whole-word write without a read.
-Lanes past the tail are written with context 16'hFFFF. Such a write takes one cycle
-from a running scan, which pauses with read-valid low.
+Lanes past the tail are written with context 16'hFFFF. A filled word is written in
+the cycle after its last append. A partly filled word is flushed before a scan that
+needs it, and only when the register holds an entry that is not yet in the bank.
+Such a write takes one cycle from a running scan, which pauses with read-valid low.
 
 A claim or withdraw of any other word is a read-modify-write of two cycles. The
 word is read, the lane's context is set to 16'hFFFF in the read data, and the word
@@ -123,11 +158,12 @@ Priority  Request
 4         Scan read
 ========  ==========================================================
 
-After a claim or withdraw, a full word (not the tail's) whose four lanes are holes
-is marked in a 256-bit empty-word map. The head moves one word per cycle while the
-head word is marked, and clears the mark. Entries reach the bank controller through
-a four-deep append queue per tile, and ``s_ent_tready`` (registered) falls while any
-queue holds three or more, which covers its one-cycle lag.
+After a claim or withdraw, a full word whose four lanes are holes is marked in a
+256-bit empty-word map. A word is full when all four of its lanes lie below the
+posting count. The head moves one word per cycle while the head word is marked, and
+clears the mark. Entries reach the bank controller through a four-deep append queue
+per tile, and ``s_ent_tready`` (registered) falls while any queue holds three or
+more, which covers its one-cycle lag.
 
 The bank contents are not cleared by reset. After ``rst_n`` every old word lies past
 every horizon, and the first write of a word is a whole-word write with context
@@ -137,11 +173,31 @@ every horizon, and the first write of a word is a whole-word write with context
 ------------
 
 A WITHDRAW command names a tile and a slot. The bank controller carries it out
-between two scans of that tile, after the claims of the scans that have ended and
-after the slot's entry (if it is still queued) has reached the tail register. It
-clears the lane and reports whether the slot held a posted entry that was neither
-claimed nor withdrawn. A slot is therefore either given to one header or reported
-live by one withdraw, never both.
+between two scans of that tile once all of the following hold:
+
+- ``claim_pending`` is low, so the claims of the last scan are done,
+- every entry handshaken before the command has reached the tail register,
+- while a batch waits for its grant, no other withdraw of the tile has run since
+  the last grant.
+
+The withdraw clears the lane and reports was live when the slot lies between head
+and tail and held an entry that was neither claimed nor withdrawn. A slot is
+therefore either given to one header or reported live by one withdraw, never both.
+
+The grant of a waiting batch waits for a pending withdraw, unless one has already
+run in the same gap. A withdraw thus takes effect before the next scan grant of
+its tile, or before the grant after that when the gap has already had its
+withdraw. Limiting each gap to one withdraw keeps the posting count from running
+more than 2,048 past the horizons of a waiting batch, which keeps the visibility
+test of section 1.2 exact.
+
+One case is not covered, and it is a known limit of the design. While the result
+stream is held, a tile can sit with its active batch in the result phase and its
+next headers in the gather buffer, without a scan request. Withdraws then run
+without limit. If software withdraws more than 1,020 entries of that tile and posts
+new ones in that time, the posting count can run more than 2,048 past a waiting
+header's horizon, and that header can be given an entry posted after it. Software
+must not withdraw that many entries of one tile while it holds the result stream.
 
 
 3 Units and pipeline
@@ -155,8 +211,9 @@ Level    Unit              Function
 tile     ``tile_batch``    Gather buffer and active batch, B x (key, sequence, horizon) each,
                            loaded by clock-gated slot and swapped by one enable
 tile     ``tile_match``    S = B / 4 match stages of four headers each
-tile     ``tile_result``   Results in arrival order, one per cycle, and the claims
-tile     ``tile_ctrl``     Batch state and the scan handshake with the bank controller
+tile     ``tile_result``   Result store of B x (sequence, horizon, match, slot), loaded stage
+                           by stage, results in arrival order one per cycle, and the claims
+tile     ``tile_ctrl``     Batch state, the scan handshake and ``claim_pending``
 top      ``hdr_ingress``   Skid buffer, steering, a two-deep queue per tile, horizon stamp
 top      ``ent_ingress``   Skid buffer, steering, drop and refusal, posting count per tile,
                            a four-deep append queue per tile
@@ -174,7 +231,7 @@ top      ``sync``          Two-flop synchronizers
 ``tme_bank`` wraps ``fakeram7_256x256``, which has one port, registered read data
 and no write mask. Its chip enable is held low while se is 1.
 
-Each match stage holds a copy of the entry word (256 bits, its posting position and
+Each match stage holds a copy of the entry word (256 bits, its word position and
 four claim bits), 16 comparators with their horizon masks, a register for the 16
 match bits, and a resolver slice for its four headers. The word moves one stage per
 cycle, so a header sees the list words in order and after every earlier header.
@@ -183,28 +240,31 @@ headers in series, earliest lane first, and the claim bits travel with the word 
 cycle behind the data. Header 4s + i is final once the scan's last word has passed
 the resolver of stage s.
 
-The latency of the first result is planned as follows, counted from the cycle that
-presents the batch's final read address to the bank.
+The latency of the first result is given below. It is counted from the cycle that
+presents the batch's final read address to the bank, which is cycle 1, to the cycle
+in which the first result is transferred on ``m_res``.
 
-=======================================  ===========
-Step                                     Cycles
-=======================================  ===========
-Bank read, data at the tile's pins       1
-Stage 0 word register                    1
-Match register of stage 0                1
-Resolver of stage 0, header 0 final      1
-Result register in ``tile_result``       1
-``res_merge`` arbiter and output         2
-Total                                    7
-=======================================  ===========
+===========================================  ======
+Step                                         Cycles
+===========================================  ======
+Bank read, data at the tile's pins           1
+Stage 0 word register                        1
+Match register of stage 0                    1
+Resolver of stage 0, header 0 final          1
+Result store                                 1
+Result register in ``tile_result``           1
+``res_merge`` output buffer and transfer     2
+Total                                        8
+===========================================  ======
 
-Up to three more register stages may be added where the layout needs them, so the
-latency is planned near 10 cycles. The limit is 22 cycles, set by the receive
-pipeline that buffers the payload for a fixed time. The testbench cannot see the
-bank address, so its latency run reports an upper bound (FIGURE
-first_result_cycles). For each batch it takes the cycle of the first result, less
-the cycle of the batch's last header handshake, less one cycle for each list word
-scanned after the first, and it reports the largest value over the run.
+Up to three more register stages may be added where the layout needs them. The
+limit is 22 cycles, set by the receive pipeline that buffers the payload for a
+fixed time. The testbench cannot see the bank address, so its latency run reports
+an upper bound (FIGURE first_result_cycles). For each batch it takes the cycle of
+the first result, less the cycle of the batch's last header handshake, less one
+cycle for each list word scanned after the first, and it reports the largest value
+over the run. The bound also contains the header ingress, the swap and the grant,
+which is why it lies above the 8 cycles of the table.
 
 
 4 Clocks and modes
@@ -262,9 +322,9 @@ A reset of one domain alone does the following.
 
 ``rst_n``
   Clears every core-domain flop. Every list becomes empty with its posting count and
-  head at 0. Batches, queues, results in flight, counters, sticky errors and the
-  withdraw state are cleared, and headers and entries in flight are lost without a
-  result. The register interface, the TAP and SCAN_CFG are untouched.
+  head at 0. Batches, the result stores, queues, results in flight, counters, sticky
+  errors and the withdraw state are cleared, and headers and entries in flight are
+  lost without a result. The register interface, the TAP and SCAN_CFG are untouched.
 
 ``axil_rst_n``
   Clears the AXI4-Lite interface and CONTROL. The core domain keeps running.
@@ -281,10 +341,12 @@ below.
 Reset                 Stage                                                          Cycles
 ====================  =============================================================  ==============
 ``rst_n``             Two-flop synchronizer                                          2
-..                    Distribution registers and the clearing edge at every flop     4
+..                    Distribution register, tile reset register and the clearing    3
+                      edge at every tile flop
 ..                    Quiet window, when se has just changed and no gate is open     8
 ..                    One ``axil_clk`` cycle, so that a register command already     2
                       held is not taken after the release
+..                    Margin                                                         1
 ..                    Minimum length                                                 16 ``clk``
 ``axil_rst_n``        Two-flop synchronizer                                          2
 ..                    Quiet window (8 ``clk`` cycles), while the clock switch        4
@@ -297,9 +359,13 @@ Reset                 Stage                                                     
 ..                    Minimum length, with margin for recovery against ``tap_tck``   2 ``tck`` (40 ns)
 ====================  =============================================================  ==============
 
-The same stages bound the entry into and exit from reset as seen at the ports. The
-core domain is in reset at most 6 cycles after ``rst_n`` falls, and every port
-accepts a transfer within 8 cycles of its clock after its reset rises.
+The same stages set the entry into reset as seen at the ports. The two
+synchronizer flops and the distribution register bring the core reset to the top's
+units at the third rising edge of ``clk`` after ``rst_n`` falls, and the stream
+ports go low at the fourth. The tiles clear one edge later, through their own reset
+register. On the register side the ready outputs fall at the third rising edge of
+``axil_clk`` after ``axil_rst_n`` falls, and the valid outputs at the fourth. After
+release every port accepts a transfer within 8 cycles of its clock.
 
 
 6 Scan architecture and stagger
@@ -348,29 +414,36 @@ IR-drop workloads.
 
 The tile is L-shaped. A notch at its spine-side corner holds the top's bank for
 that tile, which keeps the 256-bit entry stream short. The sizes follow from the
-cell area and from the bank.
+cell area of the first synthesis and from the bank, as the table derives. Sizes
+are given as width x height for the upper row (R0), whose spine edge is the south
+edge.
 
 =================================  ======================================================
 Item                               Derivation
 =================================  ======================================================
-Cells                              About 26,000 instances, about 4,000 um2 (estimate)
-Core at 52% utilization            4,000 / 0.52 = 7,692 um2, taken as the 7,706 um2 L
-Bank ``fakeram7_256x256``          33.25 x 84 um, pins on one long edge (M4)
-Notch                              42 x 92 um, the bank upright with 8.75 um and 8 um
-                                   of clearance
-Bounding box                       7,706 + 3,864 = 11,570 um2, 89 x 130 um
-Notch share of the box             3,864 / 11,570 = 33%
-Far arm                            89 x 38 um = 3,382 um2
-Side arm                           47 x 92 um = 4,324 um2, beside the notch
+Cells at first synthesis           26,960 cells at B = 24, 4,768 um2 after scan flop
+                                   swap and tap cells
+Result store                       1,332 flops, about 10% more, about 5,245 um2
+Core at 52% utilization            5,245 / 0.52 = 10,087 um2, taken as a 10,000 um2 L,
+                                   52% at placement
+Bank ``fakeram7_256x256``          33.25 x 84 um, pins on its west long edge (M4)
+Notch                              46 x 100 um, the bank upright with a 12.75 um routing
+                                   gap to the side arm and 16 um to spare in height
+Bounding box                       10,000 + 4,600 = 14,600 um2, 100 x 146 um
+Notch share of the box             4,600 / 14,600 = 31.5%
+Side arm                           54 x 100 um = 5,400 um2, beside the notch
+Upper arm                          100 x 46 um = 4,600 um2, over the notch
 =================================  ======================================================
 
 ASAP7 allows only R0, MX, MY and R180 for the bank, so it cannot be turned by 90
-degrees. It stands upright in the notch with its pin edge facing the side arm, which
-is the notch's vertical inner edge. The entry pins (``ent_*``) sit on that edge,
-opposite the bank's output pins, and the claim pins (``claim_*``) on the notch's
-horizontal inner edge. The header, result, clock and scan pins sit on the side
-arm's spine edge. The array and resolver fill the two arms with stage 0 next to the
-entry pins, which is where each entry bit fans out to 24 comparators.
+degrees. It stands upright in the notch at the south-east corner with its pin edge
+facing the side arm, which is the notch's vertical inner edge. The entry pins
+(``ent_*``) sit on that edge, opposite the bank's output pins, and the claim pins
+(``claim_*``, ``claim_pending``) on the notch's horizontal inner edge. The header,
+result, clock and scan pins sit on the side arm's spine edge. The array and
+resolver fill the two arms with stage 0 next to the entry pins, which is where each
+entry bit fans out to 24 comparators. The stages run along the upper arm and down
+the side arm, and results leave at the spine edge.
 
 The L-shape is built on a rectilinear core, and the tile's abstract leaves the
 notch free on every layer. No top cell other than the bank is placed in the notch.
@@ -380,9 +453,10 @@ notch free on every layer. No top cell other than the bank is placed in the notc
 
 The top is a rectangle with the tiles in two rows of four along a central spine.
 Tiles 0 to 3 form the upper row (R0) and tiles 4 to 7 the mirrored lower row (MX).
-The channels between tiles are 10 um (at most 12 um) and the spine is 24 um. The
-die comes to about 4 x 89 + 3 x 10 = 386 um by 2 x 130 + 24 = 284 um before the
-edge margins, about 400 x 300 um, and the floorplan script sets the final figure.
+The channels between tiles are planned at 10 um (at most 12 um) and the spine at
+24 um. The die comes to 4 x 100 + 3 x 10 = 430 um by 2 x 146 + 24 = 316 um before
+the edge margins, about 440 x 330 um with them. These die and channel figures are
+planned, and the top's floorplan script derives the final ones.
 
 The spine holds the eight bank controllers, each next to its bank, the ingress
 units, the merge, the registers, the TAP and the clock control. The stream and
@@ -423,13 +497,13 @@ Bank read                240 ps clock to output (estimate)       218 ps in the t
                                                                  About 600 ps remain for the wire to stage 0
 Bank inputs              50 ps of hold                           The bank's clock branch must not arrive after
                                                                  its controller's flops
-First result             at most 22 cycles, planned near 10      Section 3
+First result             at most 22 cycles, 8 in the RTL         Section 3
 Batch period             256 + 2.25 B + S + 7 cycles,            256 scan reads, B / 4 whole-word appends,
                          323 at B = 24                           two cycles per claimed word (at worst one word
                                                                  per header), S stages and 7 cycles of handshake
                                                                  and read latency
 Throughput               8,000 B / (280 + 2.25 B) headers per    Eight tiles of B headers per period, with 280
-                         1,000 cycles, 575 at B = 24             covering 256 + S + 7 up to B = 28. At 1.125 GHz
+                         1,000 cycles, 574.9 at B = 24           covering 256 + S + 7 up to B = 28. At 1.125 GHz
                                                                  this is 647 M headers/s, above the 595 M
                                                                  frames/s of a 400G port at 64 bytes
 Cells                    tile about 26,000, top about 16,000     8 x 26,000 + 16,000 = 224,000 in all
@@ -450,20 +524,155 @@ view's own power, which is conservative.
 9 Protocol models
 =================
 
+9.1 Models
+----------
+
 The list protocol (slot reservation, horizons, appends during and between scans,
 claims, withdraws and the read-modify-write between scans) is model-checked in
-Murphi. One model covers the messages between the tile, the bank controller and
-the ingress units, and a message that a state does not expect is an error. The
-other steps the bank pipeline cycle by cycle with its tables, stalls and bypasses.
-Both check ownership of each slot, data, order and deadlock. They run at the
-smallest size at which requests collide: one tile, two headers, three entries and
-two words of two slots. They leave out four-slot words, more than one tile, and the
-AXI4-Lite and TAP interfaces. The models are run by ``make model``. Their findings
-and the decisions taken on them are recorded here once they have run.
+Murphi by ``make model``. The message model covers the messages between the tile,
+the bank controller and the ingress units, and a message that a state does not
+expect is an error. The pipeline model steps ``bank_ctrl`` one clock cycle per rule
+with its tables, stalls and bypasses. Both check ownership of each slot, the
+result of every header against the reference choice, order, and deadlock. The
+environment may stop at any state, after which software withdraws what is still
+live, and every path must end idle with the head on the tail word.
+
+Both run at the smallest size at which requests collide. It is one tile, two
+headers, at most three live entries, and two words of two slots. Positions count
+modulo 16 with a visibility window of 8, the same ratio as 4,096 and 2,048 to 1,024
+slots. Entries use one key and the wildcard, and headers use two keys. The runs are
+listed below.
+
++------------------+--------------------------------------+------------+-----------------+
+| Model            | Steps                                | States     | Run time        |
++==================+======================================+============+=================+
+| Message model    | One message or event per rule        | 5,861,230  | about a minute  |
++------------------+--------------------------------------+------------+-----------------+
+| Pipeline model   | One bank_ctrl clock cycle per rule   | 2,052,955  | about a minute  |
++------------------+--------------------------------------+------------+-----------------+
+
+The models leave out four-slot words, more than one tile, entries dropped for a
+reserved context, reset in traffic, header back-pressure, the counters, and the
+AXI4-Lite and TAP interfaces with their crossings. The testbench covers these.
+
+9.2 Findings
+------------
+
+The models found the eight rules below, which the RTL follows. Each model keeps
+every rule as a constant, and setting one false reproduces its counterexample.
+Counterexamples 1 to 6 are bench cases in the generated case file, played by the
+``cases`` run. The last column gives how rules 7 and 8 are covered.
+
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| No. | Rule                     | Counterexample without the rule          | Bench case                          |
++=====+==========================+==========================================+=====================================+
+| 1   | A claim or withdraw goes | In an exactly full ring the empty tail   | cx_full_ring_head_word              |
+|     | to the tail register     | register carries the head word's index.  |                                     |
+|     | only when the register   | A withdraw of a head-word slot then      |                                     |
+|     | holds an entry of that   | reads the empty register and reports a   |                                     |
+|     | word                     | live entry as not live, and a claim      |                                     |
+|     |                          | writes the empty register over the head  |                                     |
+|     |                          | word.                                    |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 2   | A word is full when all  | In a full ring the last live lane of the | r6_stuck_head_entry                 |
+|     | its lanes lie below the  | head word is claimed, its empty-word bit |                                     |
+|     | posting count, not when  | is not set, the head never moves and the |                                     |
+|     | its index differs from   | tile refuses entries for good.           |                                     |
+|     | the tail word's          |                                          |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 3   | The tail register is     | A full ring whose posting count is a     | r5_full_tile_refusal                |
+|     | flushed before a scan    | multiple of four has its head word       |                                     |
+|     | only when it holds an    | overwritten with context FFFF by a flush |                                     |
+|     | entry not yet in the     | of the empty register.                   |                                     |
+|     | bank                     |                                          |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 4   | A withdraw waits from a  | A withdraw runs after the last word is   | cx_withdraw_during_scan             |
+|     | scan grant until every   | read and before the claim arrives. It    |                                     |
+|     | claim of that batch is   | reports the entry live and removes it,   |                                     |
+|     | done                     | and the header's result gives the same   |                                     |
+|     |                          | slot, so one receive is delivered twice. |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 5   | A withdraw waits until   | A withdraw misses an entry still in the  | cx_withdraw_entry_in_flight         |
+|     | the entries handshaken   | append queue, reports it not live, and   |                                     |
+|     | before it have been      | the entry stays posted.                  |                                     |
+|     | appended                 |                                          |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 6   | A withdraw reports was   | After reset a withdraw of a slot that    | cx_withdraw_stale_slot              |
+|     | live only for a slot     | was never posted reads an old bank word  |                                     |
+|     | between head and tail    | and reports it live.                     |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 7   | While headers wait for a | Withdraws of entries posted after a      | cx_withdraw_behind_waiting_header,  |
+|     | grant, at most one       | waiting header let the posting count run | with withdraws of entries posted    |
+|     | withdraw runs in the     | more than the window past its horizon,   | after a waiting header. The         |
+|     | gap, and the grant waits | and the header takes an entry posted     | full-size counterexample is out of  |
+|     | only for a withdraw that | after it. At full size this needs more   | the bench's reach.                  |
+|     | may still run            | than 1,020 withdraws in one wait.        |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+| 8   | A grant waits until the  | A scan is granted on an empty head word. | No case reproduces it. The          |
+|     | head has stopped         | The head moves on, a new entry is posted | assertion head_settled in bank_ctrl |
+|     | advancing                | and flushed into that word before it is  | checks the rule in every bench run. |
+|     |                          | read, and the scan gives the entry the   |                                     |
+|     |                          | old position.                            |                                     |
++-----+--------------------------+------------------------------------------+-------------------------------------+
+
+Rule 3 includes a hazard that only the pipeline model found. A flush request
+raised in the cycle in which the tail word fills must be dropped by that word's
+write, or the next cycle flushes the empty register of the next word, which is
+the head word when the ring is full. Rule 8 is needed only in the message model.
+In the pipeline model the head moves one word per cycle and the scan reads one
+word per cycle from the same start, while a reused word is written only after a
+whole word of new entries, so the scan stays ahead of the write. The RTL keeps the
+rule and asserts it.
+
+9.3 Decisions
+-------------
+
+The models' writer had to settle the following points, which the plan left open.
+
+- The reference choice of a batch is made when its scan is granted, so a withdraw
+  that ran before the grant counts and a later one does not.
+- Bank contents after reset are taken as wildcard entries, the worst case for a
+  stale match.
+- Bank read data is registered.
+- A full tail word is written in the cycle after its last append, while the tail
+  register takes the first lane of the next word.
+- A claim or withdraw whose lane is in the tail register changes the register and
+  requests a plain write at priority 1.
+- A read-modify-write reads at priority 3, between scans and not in a grant cycle,
+  and writes in the next cycle free of priority 1.
+- A claim is taken into a two-deep queue and starts in the next cycle.
+- The entry ingress reserves a slot against the head of the previous cycle.
+- A grant needs the request, no scan, an empty claim queue, no read-modify-write,
+  every entry below the scan top appended, and unwritten tail entries only at or
+  above the scan top. Otherwise it raises a flush request.
+- The resolver takes one step per word, and results wait on any back-pressure.
+
+Rule 4 needs the bank controller to know when a batch's claims are done, which the
+plan's tile ports could not tell it. The tile port ``claim_pending`` was added for
+it.
 
 
-10 Status
-=========
+10 Measured figures
+===================
 
-The RTL is not yet frozen. No figure in this document has been measured yet, and
-the budgets above are planned figures.
+The figures below are RTL simulation figures from the sign-off bench check
+(``signoff run --only bench``) on the RTL at commit a1083b7, in which all twelve
+bench runs pass.
+
++---------------------+--------------------+------------------+--------------------------------+
+| Figure              | Target             | Measured         | Run                            |
++=====================+====================+==================+================================+
+| headers_per_kcycle  | at least 574.9     | 631.6            | +test=workload                 |
++---------------------+--------------------+------------------+--------------------------------+
+| batch_headers       | 24                 | 24               | +test=workload                 |
++---------------------+--------------------+------------------+--------------------------------+
+| Batch period        | at most 323 cycles | 304 cycles       | +test=workload, from 8 x 24    |
+|                     |                    |                  | headers per period             |
++---------------------+--------------------+------------------+--------------------------------+
+| first_result_cycles | at most 22         | 13 (upper bound) | +test=latency                  |
++---------------------+--------------------+------------------+--------------------------------+
+
+No layout has been built with the result store, so the floorplan, the budgets of
+section 8 and the power figures are planned. Scan insertion has not run, so the
+chain lengths are planned, and the shift simulation through every chain has not
+run. Gate-level simulation has not run either.
