@@ -35,3 +35,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Derived in the tile's constraints from the top's port registers, the bank's
+# clock-to-output and the wire across the notch and spine.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.27]
+output_ns = [0.0, 0.33]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name     = "ent_data*"
+input_ns = [0.0, 0.29]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.432]

@@ -1,0 +1,117 @@
+# ============================================================================
+# floorplan.tcl                 Match tile outline, notch, grid and pins
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source $root/flow/common/pins.tcl
+source $root/flow/common/area.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [kit_cell_lefs] {
+    read_lef $lef
+}
+source $root/flow/common/corners.tcl
+read_verilog $netlist
+link_design $design
+read_sdc $flow_sdc
+source $kit_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The tile's cells take about 4,000 um2, which at 52% needs 7,706 um2 of core.
+# The bounding box is 89 x 130 um (11,570 um2), and the south-east notch of
+# 42 x 92 um (3,864 um2, a third of the box) holds the top's bank, which is
+# 33.25 x 84 um with all its pins on the west edge. The bank stands upright
+# there, 4 um above the spine edge, with 8.75 um beside it for the top's wires
+# and 4 um above it.
+#
+# Rows snap to the site (0.054 um) and row (0.27 um) grid, inset by 4 sites
+# and one row from the west and south edges to keep the rails inside the box.
+# The arm edge falls at x = 46.98 um and the notch top at y = 92.07 um, so
+# the L core holds 46.764 x 91.8 + 88.776 x 37.8 = 7,648.6 um2.
+
+initialize_floorplan -site $kit_site -die_area $die_outline -core_area $core_outline
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Notch
+# ----------------------------------------------------------------------------
+
+# The notch has no rows already. The blockage and obstructions keep repair
+# buffers, straps and the router out of it too.
+create_blockage -region $notch_box
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set notch [lmap value $notch_box {expr {round($value * $unit)}}]
+foreach name $tile_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$notch
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops and ties
+# ----------------------------------------------------------------------------
+
+source $root/flow/common/scan_swap.tcl
+
+foreach tie [list $kit_tie_lo $kit_tie_hi] {
+    lassign $tie cell pin
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$pin
+}
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
+source $root/flow/tme_tile/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# M4 and M6 run east to west and M5 north to south. Pins on the notch's
+# vertical edge use M4, which carries no straps. Pins on the south and notch
+# top edges need a vertical layer, and M5 is the only one inside the tile's
+# M1 to M6 that is not crowded by cell pins.
+#
+# South edge, 46.8 um: 202 pins on M5 (0.048 um pitch, 974 tracks, about 880
+# clear of straps), one every four tracks or so.
+#
+# Notch vertical edge, 92 um: ent_data[k] on M4 at y = 4.092 + 0.144 k, the
+# height of the bank's rd_out[k] when the bank is placed at y = 4.032 um in
+# the tile's frame, so that the top joins them straight across. The other 26
+# entry pins sit below the bank, where its controller is.
+#
+# Notch top edge, 42 um: the 13 claim pins on M5 close to the inner corner,
+# above the gap beside the bank.
+
+set south [ports_matching {scan_in* scan_out* scan_en rst_n hdr_* clk res_*}]
+place_pins_along $south M5 up 0 0.6 46.6
+
+set data [ports_matching {ent_data*}]
+set first_bit [expr {$bank_origin_y + 0.060}]
+set last_bit [expr {$first_bit + 0.144 * ([llength $data] - 1)}]
+place_pins_along $data M4 left $arm_edge_x $first_bit $last_bit
+
+set entry [lmap name [ports_matching {ent_*}] {
+    if {$name in $data} continue
+    set name
+}]
+place_pins_along $entry M4 left $arm_edge_x 0.5 [expr {$bank_origin_y - 0.4}]
+
+set claim [ports_matching {claim_*}]
+place_pins_along $claim M5 up $notch_top_y 47.2 50.5
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+set areas [core_areas]
+puts [format "floorplan: L core %.1f um2, cells %.1f um2, utilization %.1f%%" \
+    [dict get $areas rows] [dict get $areas cells] [expr {100 * [dict get $areas cells] / [dict get $areas rows]}]]
+
+file mkdir [file dirname $floorplan]
+write_db $floorplan

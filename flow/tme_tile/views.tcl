@@ -1,0 +1,45 @@
+# ============================================================================
+# views.tcl                     Match tile abstract and timing views
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+set_thread_count $threads
+
+# lef, or one corner (SS, TT, FF)
+set view $::env(VIEW)
+set source_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : $placed}]
+set views $build/views
+file mkdir $views
+
+if {$view eq "lef"} {
+    read_db $source_db
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set unit [$block getDbUnitsPerMicron]
+
+    # The abstract blocks the L on every tile layer, where the tile's own
+    # wires will run, and leaves the notch open for the top's bank and wires.
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    lassign [lmap value [lrange $die_outline 4 5] {expr {round($value * $unit)}}] right top
+    set arm [expr {round($arm_edge_x * $unit)}]
+    set notch_top [expr {round($notch_top_y * $unit)}]
+    foreach name $tile_layers {
+        set layer [$tech findLayer $name]
+        odb::dbObstruction_create $block $layer 0 0 $arm $notch_top
+        odb::dbObstruction_create $block $layer 0 $notch_top $right $top
+    }
+    write_abstract_lef $views/$design.lef
+    exit
+}
+
+# one corner a session, so the fast view keeps its own clock-to-output
+set session_corners [list $view]
+set tile_views 1
+read_db $source_db
+source $root/flow/common/corners.tcl
+read_sdc $views_sdc
+source $kit_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
