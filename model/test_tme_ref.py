@@ -111,9 +111,36 @@ class EngineTest(unittest.TestCase):
         outcome, _ = self.engine.entry(key(0, 1, 0x5000), cycle=2000)
         self.assertEqual(outcome, ref.REFUSED)
         self.assertEqual(self.engine.error, 0x102)
+        self.engine.clear_errors(0x102, cycle=2001)
         outcome, entry = self.engine.entry(key(0, 1, 0x5001), cycle=2002, head=4)
         self.assertEqual(outcome, ref.POSTED)
         self.assertEqual(entry.position % ref.SLOTS, 0)
+
+    def test_refusal_is_sticky_until_cleared(self):
+        for n in range(ref.SLOTS):
+            self.engine.entry(key(0, 1, n), cycle=n)
+        outcome, _ = self.engine.entry(key(0, 1, 0x5000), cycle=2000)
+        self.assertEqual(outcome, ref.REFUSED)
+        for n in range(4):
+            self.engine.header(key(0, 1, n), n, cycle=2010 + n)
+        self.assertEqual(self.engine.tile_free_register(0), 4)
+
+        # refused again with four free slots, other tiles unaffected
+        outcome, _ = self.engine.entry(key(0, ANY_SRC, ANY_TAG), cycle=2100)
+        self.assertEqual(outcome, ref.REFUSED)
+        outcome, entry = self.engine.entry(key(1, 1, 1), cycle=2102)
+        self.assertEqual((outcome, entry.position), (ref.POSTED, 0))
+        self.assertEqual((self.engine.refused, self.engine.error), (2, 0x102))
+
+        # W1C of bit 8 reopens the tile
+        self.engine.clear_errors(0x100, cycle=2200)
+        self.assertEqual(self.engine.error, 0x002)
+        outcome, entry = self.engine.entry(key(0, 1, 0x5002), cycle=2300)
+        self.assertEqual((outcome, entry.position % ref.SLOTS), (ref.POSTED, 0))
+        result = self.engine.header(key(0, 1, 0x5000), 9, cycle=2400)
+        self.assertEqual(result.beat, 0x0401000000000009)
+        self.assertEqual(self.engine.tile_pos_register(0), 0x00040401)
+        self.assertEqual(self.engine.tile_free_register(0), 3)
 
     def test_head_moves_by_whole_words(self):
         for n in range(6):

@@ -100,6 +100,7 @@ class TileList:
         self.lower_head = 0
         self.entries = {}
         self.refusals = 0
+        self.refusing = False
 
     def occupancy(self, head=None):
         if head is None:
@@ -130,8 +131,11 @@ class TileList:
                 break
             self.head += LANES
 
+    # One refusal makes the tile refuse everything after it until software
+    # clears the tile's ERROR bit, so the refused entries are a tail.
     def post(self, key, cycle, head=None):
-        if self.free_slots(head) <= 0:
+        if self.refusing or self.free_slots(head) <= 0:
+            self.refusing = True
             self.refusals += 1
             return None
         entry = Entry(key, self.posted, cycle)
@@ -257,6 +261,14 @@ class Engine:
         return True
 
     # registers
+
+    def clear_errors(self, mask, cycle=None):
+        if cycle is not None:
+            self.cycle = cycle
+        self.error &= ~mask & 0xFFFF
+        for tile in self.tiles:
+            if mask & (0x100 << tile.index):
+                tile.refusing = False
 
     def tile_pos_register(self, tile_index):
         tile = self.tiles[tile_index]

@@ -347,7 +347,9 @@ module tme_tb;
       model_error[0] = 1'b1;
       return;
     end
-    if (model_free(tile) <= 0) begin
+    // A refusal holds the tile's ERROR bit, and the tile refuses every
+    // entry until software clears that bit.
+    if (model_error[8 + tile] || model_free(tile) <= 0) begin
       model_refuse_count++;
       model_error[1] = 1'b1;
       model_error[8 + tile] = 1'b1;
@@ -573,8 +575,15 @@ module tme_tb;
   localparam int RESET_SETTLE = 8;
   localparam int BURST_GAP    = 64;
 
+  // rst_n falls just after a core edge, in the sample with age 1. The core
+  // units take the reset at the third rising edge after that, so the sample
+  // with age 4 is the first cycle that the reset clears, and no stream may
+  // hand over a beat from there on.
+  localparam int RESET_PORT_AGE = 4;
+
   logic        streams_checked;
   int          core_reset_age;
+  logic [2:0]  reset_edge_offers;
   logic        result_hold;
   logic [63:0] result_hold_data;
   int          results_total;
@@ -620,15 +629,20 @@ module tme_tb;
       result_hold = 1'b0;
       return;
     end
-    if (!rst_n && core_reset_age > RESET_SETTLE) begin
+    entry_handshake  = s_ent_tvalid && s_ent_tready;
+    header_handshake = s_hdr_tvalid && s_hdr_tready;
+    result_handshake = m_res_tvalid && m_res_tready;
+
+    // stream ports in core reset
+    if (!rst_n && core_reset_age == RESET_PORT_AGE) reset_edge_offers = {s_hdr_tvalid, s_ent_tvalid, m_res_tready};
+    if (!rst_n && core_reset_age >= RESET_PORT_AGE) begin
+      if (header_handshake) fail($sformatf("header handed over %0d cycles into the core reset", core_reset_age - 1));
+      if (entry_handshake) fail($sformatf("entry handed over %0d cycles into the core reset", core_reset_age - 1));
+      if (result_handshake) fail($sformatf("result handed over %0d cycles into the core reset", core_reset_age - 1));
       if (s_hdr_tready) fail("s_hdr_tready high while the core domain is in reset");
       if (s_ent_tready) fail("s_ent_tready high while the core domain is in reset");
       if (m_res_tvalid) fail("m_res_tvalid high while the core domain is in reset");
     end
-
-    entry_handshake  = s_ent_tvalid && s_ent_tready;
-    header_handshake = s_hdr_tvalid && s_hdr_tready;
-    result_handshake = m_res_tvalid && m_res_tready;
 
     // result stream rules
     if (result_hold && rst_n && core_reset_age == 0) begin
@@ -1299,6 +1313,11 @@ module tme_tb;
     end
   endtask
 
+  task automatic clear_refusals(input int tile);
+    reg_write(REG_ERROR, 32'h100 << tile, RESP_OKAY);
+    check_errors();
+  endtask
+
   task automatic expect_result(input logic [31:0] seq, input logic matched, input int slot, input int horizon);
     logic [63:0] beat;
     if (!result_by_seq.exists(seq)) begin
@@ -1558,6 +1577,89 @@ module tme_tb;
     else note($sformatf("tile %0d batch trial at distance %0d: split", tile, distance));
   endtask
 
+  // A tile issues a scan's final read address only while its result store
+  // holds at most STORE_HOLD results that have not left. STORE_TO_PORT is
+  // the most cycles from a result leaving the store to its m_res transfer
+  // with m_res_tready high and no other tile waiting: the result register
+  // and the merge's two cycles, plus the three register stages that the
+  // layout may add.
+  localparam int STORE_HOLD    = 10;
+  localparam int STORE_TO_PORT = 6;
+
+  int batch_sizes [$];
+
+  // Results of one batch leave back to back, and the store takes the next
+  // batch only after the last result of the previous one has left, so a gap
+  // of two or more cycles on m_res ends a batch.
+  function automatic void split_batches(logic [31:0] first, int count);
+    batch_sizes.delete();
+    for (int k = 0; k < count; k++) begin
+      if (!result_cycle_by_seq.exists(first + 32'(k))) return;
+      if (k == 0 || result_cycle_by_seq[first + 32'(k)] - result_cycle_by_seq[first + 32'(k - 1)] > 1) batch_sizes.push_back(0);
+      batch_sizes[$] = batch_sizes[$] + 1;
+    end
+  endfunction
+
+  task automatic miss_burst(input int count, output logic [31:0] first);
+    first = next_seq + 1;
+    for (int k = 0; k < count; k++) push_header(miss_key(0), take_seq(), 0);
+    wait_result_of(first + 32'(count - 1), 4000);
+    wait_cycles(60);
+    split_batches(first, count);
+  endtask
+
+  // A burst of no-match headers on tile 0's empty list settles into full
+  // batches. The trial burst ends one header after the first full batch of
+  // the calibration burst, so its last batch holds that one header, which is
+  // scanned while the full batch drains from the store.
+  task automatic drain_case(input int batch, output int value);
+    logic [31:0] first;
+    logic [31:0] seq_lone;
+    logic [31:0] seq_hold;
+    int          prefix;
+    int          length;
+    longint      read_after_header;
+    longint      read_after_store;
+    string       sizes;
+
+    value = 0;
+    miss_burst(8 * batch, first);
+    prefix = -1;
+    length = 0;
+    foreach (batch_sizes[i]) begin
+      if (prefix < 0 && i > 0 && batch_sizes[i] == batch) prefix = length;
+      length += batch_sizes[i];
+    end
+    if (prefix < 0) begin
+      fail($sformatf("no full batch in a burst of %0d headers on an empty list", 8 * batch));
+      return;
+    end
+
+    length = prefix + batch + 1;
+    miss_burst(length, first);
+    sizes = "";
+    foreach (batch_sizes[i]) sizes = {sizes, $sformatf(" %0d", batch_sizes[i])};
+    note($sformatf("burst of %0d headers on an empty list, batches of%s", length, sizes));
+    if (batch_sizes.size() < 2 || batch_sizes[$] != 1 || batch_sizes[$ - 1] != batch) begin
+      fail($sformatf("burst of %0d headers did not end in a batch of %0d and a batch of one", length, batch));
+      return;
+    end
+
+    // The final read address of the lone batch follows its header by
+    // words - 1 cycles, and it waits until result STORE_HOLD from the end of
+    // the full batch has left the store, at most STORE_TO_PORT cycles before
+    // that result's transfer.
+    seq_lone          = first + 32'(length - 1);
+    seq_hold          = seq_lone - 32'(STORE_HOLD + 1);
+    read_after_header = header_cycle_by_seq[seq_lone] + header_words_by_seq[seq_lone] - 1;
+    read_after_store  = result_cycle_by_seq[seq_hold] - STORE_TO_PORT + 1;
+    if (read_after_store > read_after_header) read_after_header = read_after_store;
+    value = int'(result_cycle_by_seq[seq_lone] - read_after_header);
+    note($sformatf("one header behind a full batch on an empty list: result %0d cycles after the header, %0d after result %0d of the batch, latency bound %0d",
+                   result_cycle_by_seq[seq_lone] - header_cycle_by_seq[seq_lone],
+                   result_cycle_by_seq[seq_lone] - result_cycle_by_seq[seq_hold], batch - STORE_HOLD, value));
+  endtask
+
   task automatic test_latency();
     int   batch;
     int   rise_short;
@@ -1626,6 +1728,10 @@ module tme_tb;
       if (!full) fail("no full batch on the 1,024-entry list");
       else if (value > latency_worst) latency_worst = value;
     end
+
+    // one header behind a draining store
+    drain_case(batch, value);
+    if (value > latency_worst) latency_worst = value;
 
     $display("FIGURE first_result_cycles %0d", latency_worst);
     if (latency_worst > 22) fail($sformatf("first result %0d cycles after the final read address, above 22", latency_worst));
@@ -1731,6 +1837,7 @@ module tme_tb;
     send_and_wait(make_key(16'h0003, 16'h0000, 32'd3), seq);
     quiesce();
     check_tiles();
+    clear_refusals(3);
     push_entry(key, 0);
     push_entry(key, 0);
     wait_streams_idle(100);
@@ -1952,6 +2059,14 @@ module tme_tb;
           event_data.push_back({115'h0, tile[2:0], slot[9:0]});
           event_case.push_back(case_name.size() - 1);
         end
+        "X": begin
+          count = $sscanf(line, "X %h %h", at, data);
+          if (count != 2) fail($sformatf("%s line %0d is not read: %s", CASE_FILE, line_number, line));
+          event_kind.push_back(byte'("X"));
+          event_cycle.push_back(longint'(at));
+          event_data.push_back({112'h0, data[15:0]});
+          event_case.push_back(case_name.size() - 1);
+        end
         default: fail($sformatf("%s line %0d is not read: %s", CASE_FILE, line_number, line));
       endcase
       if (case_name.size() == 0 && line[0] != "C") begin
@@ -1968,10 +2083,11 @@ module tme_tb;
 
   task automatic play_withdraws(input int first, input int last, input longint start);
     for (int i = first; i < last; i++) begin
-      if (event_kind[i] != "W") continue;
-      if (cycle > start + event_cycle[i]) fail($sformatf("withdraw of case cycle %0h issued late", event_cycle[i]));
+      if (event_kind[i] != "W" && event_kind[i] != "X") continue;
+      if (cycle > start + event_cycle[i]) fail($sformatf("register write of case cycle %0h issued late", event_cycle[i]));
       wait_until_cycle(start + event_cycle[i] - 1);
-      withdraw_slot(int'(event_data[i][12:10]), int'(event_data[i][9:0]));
+      if (event_kind[i] == "W") withdraw_slot(int'(event_data[i][12:10]), int'(event_data[i][9:0]));
+      else reg_write(REG_ERROR, {16'h0, event_data[i][15:0]}, RESP_OKAY);
     end
     withdraws_running = 1'b0;
   endtask
@@ -2072,6 +2188,29 @@ module tme_tb;
     expect_result(seq, 1'b1, 0, SLOTS);
     quiesce();
     check_tiles();
+
+    // refusal holds with free slots
+    push_entry(make_key(16'h0000, 16'h0066, ANY_TAG), 0);
+    for (int t = 1; t < TILES; t++) push_entry(make_key(16'(t), 16'h0066, 32'd1), 0);
+    quiesce();
+    expect_tiles();
+    expect_counters();
+    expect_errors();
+    wait_registers();
+    send_and_wait(make_key(16'h0000, 16'h0066, 32'd5), seq);
+    expect_result(seq, 1'b0, 0, SLOTS);
+
+    // clearing bit 1 alone keeps the tile closed
+    reg_write(REG_ERROR, 32'h2, RESP_OKAY);
+    push_entry(make_key(16'h0000, 16'h0066, 32'd77), 0);
+    quiesce();
+    expect_tiles();
+    expect_counters();
+    expect_errors();
+    wait_registers();
+
+    // W1C of bit 8 reopens tile 0 at once
+    reg_write(REG_ERROR, 32'h100, RESP_OKAY);
     for (int i = 0; i < 49; i++) push_entry(make_key(16'h0000, 16'h0066, 32'(i)), 0);
     quiesce();
     expect_tiles();
@@ -2273,12 +2412,39 @@ module tme_tb;
     reg_expect("STATUS after core reset", REG_STATUS, 32'h0, 32'h7);
   endtask
 
+  // Every stream is offered a beat through the edge at which the core units
+  // take the reset, with results leaving, so a port that falls one edge late
+  // hands over a beat that the monitor sees.
+  task automatic reset_stream_edge();
+    for (int trial = 0; trial < 3; trial++) begin
+      ready_mode = READY_ALWAYS;
+      for (int i = 0; i < 96; i++) begin
+        push_header(make_key(16'(1 + i % 7), 16'h0031, 32'(i)), take_seq(), 0);
+        push_entry(make_key(16'(1 + i % 7), 16'h0032, 32'(i)), 0);
+      end
+      wait_cycles(50 + 5 * trial);
+      reset_edge_offers = '0;
+      wait_drive();
+      rst_n = 1'b0;
+      wait_cycles(16);
+      header_queue.delete();
+      entry_queue.delete();
+      rst_n = 1'b1;
+      if (reset_edge_offers != 3'b111) begin
+        fail($sformatf("trial %0d offered %b (header, entry, result ready) at the core reset edge", trial, reset_edge_offers));
+      end
+      quiesce();
+      check_model_state();
+    end
+  endtask
+
   task automatic test_reset();
     settle_cycles = 1000;
     reset_alone_core();
     reset_alone_register();
     reset_alone_test();
     reset_register_reads();
+    reset_stream_edge();
     check_model_state();
   endtask
 
@@ -2803,12 +2969,29 @@ module tme_tb;
         // stage may sit on a chain.
         tap_read_status(status);
         if (status[1] !== 1'b1) fail($sformatf("TAP STATUS %h in shift, expected se", status));
+
+        // The phase logic takes this setting only once se has fallen.
+        tap_write_scan_cfg(make_scan_cfg(1'b1, FALLING_PHASES), previous);
+        if (previous !== make_scan_cfg(1'b1, RESET_PHASES)) fail($sformatf("SCAN_CFG reads back %h in shift", previous));
       end
     join
     wait_drive();
     scan_en = 1'b0;
     scan_in = '0;
     note($sformatf("%0d shift cycles with random scan_in", shift_cycles));
+
+    // second shift on the setting written in shift
+    wait_cycles(16);
+    tap_expect_status("capture after a phase write in shift", phase_status(FALLING_PHASES) | 16'h0001, 16'hFF7F);
+    wait_drive();
+    scan_en = 1'b1;
+    repeat (400) begin
+      wait_drive();
+      scan_in = SCAN_CHAINS'({random_next(RANDOM_TEST), random_next(RANDOM_TEST)});
+    end
+    wait_drive();
+    scan_en = 1'b0;
+    scan_in = '0;
 
     // back to functional mode
     wait_cycles(16);
@@ -2987,6 +3170,7 @@ module tme_tb;
     ready_stall         = 0;
     streams_checked     = 1'b1;
     core_reset_age      = 0;
+    reset_edge_offers   = '0;
     result_hold         = 1'b0;
     result_hold_data    = '0;
     results_total       = 0;

@@ -22,6 +22,7 @@ module tile_result
   output logic [SLOT_BITS-1:0]            res_slot,
   output logic [SEQ_BITS-1:0]             res_seq,
   output logic [POS_BITS-1:0]             res_horizon,
+  output logic                            ent_last_ready,
 
   output logic                            claim_valid,
   input  logic                            claim_ready,
@@ -30,6 +31,10 @@ module tile_result
   output logic                            batch_stored,
   output logic                            claims_done
 );
+
+  // Under full load the store drains a batch in at most 192 cycles, inside a
+  // 256-word scan, so holding the final read costs no throughput.
+  localparam int LAST_READ_RESULTS = 10;
 
   logic                            batch_waiting;
   logic                            store_open;
@@ -44,6 +49,9 @@ module tile_result
   logic [BATCH_BITS-1:0]           result_index;
   logic                            result_final;
   logic                            result_load;
+  logic                            waiting_next;
+  logic [BATCH_BITS-1:0]           unsent;
+  logic [BATCH_BITS-1:0]           unsent_next;
 
   logic [BATCH_BITS-1:0]           claim_index;
   logic                            claim_final;
@@ -120,6 +128,29 @@ module tile_result
       res_slot    <= store_slot[result_index] & {SLOT_BITS{store_match[result_index]}};
       res_seq     <= store_seq[result_index];
       res_horizon <= store_horizon[result_index];
+    end
+  end
+
+  // ==========================================================================
+  // Final read hold
+  // ==========================================================================
+
+  // The bank controller holds a scan's final read while more than
+  // LAST_READ_RESULTS results of the previous batch have not left, because
+  // the scanned batch enters the store only behind them. A batch that
+  // already owns the store never holds its own scan.
+  assign waiting_next = clear | (batch_waiting & ~store_open);
+  assign unsent_next  = unsent
+                        + (store_open ? active_count : BATCH_BITS'(0))
+                        - BATCH_BITS'(res_valid & res_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsent         <= '0;
+      ent_last_ready <= 1'b0;
+    end else begin
+      unsent         <= unsent_next;
+      ent_last_ready <= ~waiting_next | (unsent_next <= BATCH_BITS'(LAST_READ_RESULTS));
     end
   end
 

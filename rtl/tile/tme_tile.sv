@@ -35,6 +35,7 @@ module tme_tile
   input  logic [WORD_BITS-1:0]   ent_data,
   input  logic [POS_BITS-1:2]    ent_pos,
   input  logic                   ent_last,
+  output logic                   ent_last_ready,
 
   output logic                   claim_valid,
   input  logic                   claim_ready,
@@ -142,6 +143,7 @@ module tme_tile
     .res_slot       (res_slot),
     .res_seq        (res_seq),
     .res_horizon    (res_horizon),
+    .ent_last_ready (ent_last_ready),
     .claim_valid    (claim_valid),
     .claim_ready    (claim_ready),
     .claim_slot     (claim_slot),

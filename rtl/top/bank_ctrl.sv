@@ -21,6 +21,7 @@ module bank_ctrl
   output logic                   ent_valid,
   output logic [POS_BITS-1:2]    ent_pos,
   output logic                   ent_last,
+  input  logic                   ent_last_ready,
 
   input  logic                   claim_valid,
   output logic                   claim_ready,
@@ -111,6 +112,7 @@ module bank_ctrl
   logic                            scan_active;
   logic [WORD_POS_BITS-1:0]        scan_word;
   logic [WORD_POS_BITS-1:0]        scan_end;
+  logic                            scan_final;
   logic                            scan_read;
 
   assign head_pos = {head_word, 2'b00};
@@ -134,11 +136,13 @@ module bank_ctrl
   assign claim_ready = ~claim_queued;
 
   // A withdraw waits until every entry posted before it has reached the
-  // tail register and every claim of the last scan has been taken. While a
-  // batch waits for its grant only one withdraw runs, because each one frees
-  // slots and lets the posting count run on past the batch's horizons.
+  // tail register and every claim of the last scan has been taken and
+  // carried out, as the scan grant does. While a batch waits for its grant
+  // only one withdraw runs, because each one frees slots and lets the
+  // posting count run on past the batch's horizons.
   assign withdraw_lag   = tail_pos - withdraw_after;
-  assign withdraw_ready = withdraw_pending & ~withdraw_lag[POS_BITS-1] & ~claim_pending
+  assign withdraw_ready = withdraw_pending & ~withdraw_lag[POS_BITS-1]
+                          & ~claim_pending & ~claim_queued & ~rmw_write
                           & ~withdraw_in_gap;
 
   assign op_ready = (claim_queued | withdraw_ready) & ~scan_active & ~rmw_write;
@@ -337,7 +341,10 @@ module bank_ctrl
   assign span          = last_word - head_word;
   assign scan_end_next = (span < WORD_POS_BITS'(WORDS)) ? last_word : head_word;
 
-  assign scan_read = scan_active & ~tail_write;
+  // The final read waits for the tile's result store to drain, so the
+  // batch's first result does not queue behind the previous batch.
+  assign scan_final = scan_word == scan_end;
+  assign scan_read  = scan_active & ~tail_write & (~scan_final | ent_last_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,7 +354,7 @@ module bank_ctrl
       scan_ack <= grant;
       if (grant) begin
         scan_active <= 1'b1;
-      end else if (scan_read && (scan_word == scan_end)) begin
+      end else if (scan_read && scan_final) begin
         scan_active <= 1'b0;
       end
     end
@@ -379,7 +386,7 @@ module bank_ctrl
       ent_last  <= 1'b0;
     end else begin
       ent_valid <= scan_read;
-      ent_last  <= scan_read & (scan_word == scan_end);
+      ent_last  <= scan_read & scan_final;
     end
   end
 

@@ -23,6 +23,7 @@ module clk_ctrl
   localparam logic [2:0]  QUIET_LAST   = 3'(QUIET_CYCLES - 1);
 
   logic [16:0]             cfg_sync;
+  logic [TILES-1:0][1:0]   phase_setting;
   logic [TILES-1:0][1:0]   tile_phase;
 
   logic                    se_next;
@@ -52,7 +53,16 @@ module clk_ctrl
   assign scan_mode = cfg_sync[0];
 
   for (genvar t = 0; t < TILES; t++) begin : g_phase
-    assign tile_phase[t] = cfg_sync[2*t+2 -: 2];
+    assign phase_setting[t] = cfg_sync[2*t+2 -: 2];
+  end
+
+  // Phases are taken only outside shift. A setting written during shift
+  // waits for the next entry into shift, so the gates never change phase
+  // while chains are shifting.
+  always_ff @(posedge clk) begin
+    if (!se) begin
+      tile_phase <= phase_setting;
+    end
   end
 
   // ==========================================================================

@@ -39,6 +39,7 @@ module csr
   input  logic                             ent_dropped,
   input  logic                             ent_refused,
   input  logic [2:0]                       refused_tile,
+  output logic [TILES-1:0]                 refusing,
   input  logic                             res_sent,
   input  logic                             res_matched,
   input  logic [TILES-1:0][POS_BITS-1:0]   posted_count,
@@ -318,7 +319,9 @@ module csr
 
   assign refused_onehot = ent_refused ? (TILES'(1) << refused_tile) : '0;
 
-  // A new error in the same cycle as its clear stays set.
+  // A new error in the same cycle as its clear stays set. A tile's refusal
+  // bit also keeps the entry ingress refusing that tile until it is cleared,
+  // so that refused entries are always the tail of what was sent to it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_flags <= 3'b000;
@@ -331,6 +334,8 @@ module csr
       error_tiles <= error_tiles | refused_onehot;
     end
   end
+
+  assign refusing = error_tiles;
 
   // ==========================================================================
   // Withdraw

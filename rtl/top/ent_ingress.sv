@@ -14,6 +14,7 @@ module ent_ingress
   input  logic [KEY_BITS-1:0]              s_ent_tdata,
 
   input  logic [TILES-1:0][POS_BITS-1:0]   head_pos,
+  input  logic [TILES-1:0]                 refusing,
   output logic                             post_valid,
   output logic [2:0]                       post_tile,
   output logic [TILES-1:0][POS_BITS-1:0]   posted_count,
@@ -33,6 +34,8 @@ module ent_ingress
   logic                            in_reserved;
   logic [TILES-1:0][POS_BITS-1:0]  used;
   logic [TILES-1:0]                full;
+  logic [TILES-1:0]                refuse;
+  logic                            ready_held;
 
   logic [TILES-1:0]                queue_push;
   logic [TILES-1:0]                queue_pop;
@@ -63,19 +66,21 @@ module ent_ingress
   // ==========================================================================
 
   // A list holds at most 1,024 entries, so bit 10 of the posted length is
-  // set exactly when the tile is full.
+  // set exactly when the tile is full. Once a tile has refused an entry it
+  // refuses every later one until software clears its error bit.
   for (genvar t = 0; t < TILES; t++) begin : g_full
-    assign used[t] = posted_count[t] - head_pos[t];
-    assign full[t] = used[t][10];
+    assign used[t]   = posted_count[t] - head_pos[t];
+    assign full[t]   = used[t][10];
+    assign refuse[t] = full[t] | refusing[t];
   end
 
   assign in_reserved  = in_key[63:48] == EMPTY_CONTEXT;
   assign post_tile    = in_key[50:48];
-  assign post_valid   = in_valid & ~in_reserved & ~full[post_tile];
+  assign post_valid   = in_valid & ~in_reserved & ~refuse[post_tile];
 
   assign ent_posted   = post_valid;
   assign ent_dropped  = in_valid & in_reserved;
-  assign ent_refused  = in_valid & ~in_reserved & full[post_tile];
+  assign ent_refused  = in_valid & ~in_reserved & refuse[post_tile];
   assign refused_tile = post_tile;
 
   always_ff @(posedge clk) begin
@@ -119,10 +124,14 @@ module ent_ingress
   // ready falls, so a queue never holds more than four.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_ent_tready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
-      s_ent_tready <= ~(|queue_high);
+      ready_held <= ~(|queue_high);
     end
   end
+
+  // Ready is cut in the cycle that the reset first reaches this unit, since
+  // an entry taken then would be cleared at the next edge.
+  assign s_ent_tready = ready_held & rst_n;
 
 endmodule

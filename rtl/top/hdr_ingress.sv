@@ -50,6 +50,7 @@ module hdr_ingress
   logic [1:0]              skid_count;
   logic [1:0]              skid_count_next;
   logic [2:0]              skid_tile;
+  logic                    ready_held;
 
   logic                    direct;
   header_t                 queue_data;
@@ -123,11 +124,15 @@ module hdr_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_hdr_tready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
-      s_hdr_tready <= skid_count_next == 2'd0;
+      ready_held <= skid_count_next == 2'd0;
     end
   end
+
+  // Ready is cut in the cycle that the reset first reaches this unit, since
+  // a header taken then would be cleared at the next edge.
+  assign s_hdr_tready = ready_held & rst_n;
 
   // ==========================================================================
   // Tile queues

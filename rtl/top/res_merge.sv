@@ -102,7 +102,9 @@ module res_merge
     .count      (buffer_count)
   );
 
-  assign m_res_tvalid = buffer_count != 2'd0;
+  // Valid is cut in the cycle that the reset first reaches this unit, since
+  // the buffer is cleared at the next edge.
+  assign m_res_tvalid = (buffer_count != 2'd0) & rst_n;
   assign res_sent     = m_res_tvalid & m_res_tready;
   assign res_matched  = res_sent & m_res_tdata[63];
 
