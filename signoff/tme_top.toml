@@ -50,3 +50,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port drivers, loads and shift-mode budgets
+# ----------------------------------------------------------------------------
+
+# Every input is driven by BUFx2 and every output carries 4 fF in all modes.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# In shift the functional ports keep their functional budgets, so the shift
+# checks see the same boundary as func and capture.
+[[timing.port]]
+name      = ["s_hdr_*", "s_ent_*", "m_res_*", "scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["s_axil_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.800]
+output_ns = [0.0, 0.800]

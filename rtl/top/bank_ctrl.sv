@@ -64,6 +64,8 @@ module bank_ctrl
   logic [WORDS-1:0]                empty_map;
   logic [WORDS-1:0]                map_clear;
   logic [WORDS-1:0]                map_set;
+  logic                            map_pending;
+  logic [7:0]                      map_word;
   logic                            head_advance;
 
   // Claims and withdraws
@@ -79,7 +81,7 @@ module bank_ctrl
 
   logic                            op_ready;
   logic [SLOT_BITS-1:0]            op_slot;
-  logic [SLOT_BITS-1:0]            op_offset;
+  logic [SLOT_BITS-1:0]            withdraw_offset;
   logic                            op_in_range;
   logic                            op_tail_hit;
   logic                            op_tail;
@@ -103,6 +105,8 @@ module bank_ctrl
   logic [POS_BITS-1:0]             flush_lag;
   logic [POS_BITS-1:0]             cover_lag;
   logic                            flushed;
+  logic                            flushed_next;
+  logic                            flush_wanted;
   logic                            flush;
   logic                            tail_write;
   logic                            grant;
@@ -123,9 +127,11 @@ module bank_ctrl
   // ==========================================================================
 
   // The word that an entry fills is written in the next cycle, which must
-  // not be the write cycle of a read-modify-write started now.
+  // not be the write cycle of a read-modify-write started now. The filling
+  // entry waits whenever a claim or withdraw is ready, which is decided
+  // earlier in the cycle than the read itself.
   assign append_lane  = tail_pos[1:0];
-  assign append_ready = ~((append_lane == 2'd3) & op_read);
+  assign append_ready = ~((append_lane == 2'd3) & op_ready);
   assign append_take  = append_valid & append_ready;
   assign append_fills = append_take & (append_lane == 2'd3);
 
@@ -149,8 +155,8 @@ module bank_ctrl
   assign op_slot  = claim_queued ? claim_held : withdraw_held;
 
   // Only a withdraw can name a slot outside the list.
-  assign op_offset   = op_slot - head_pos[SLOT_BITS-1:0];
-  assign op_in_range = claim_queued | (POS_BITS'(op_offset) < used);
+  assign withdraw_offset = withdraw_held - head_pos[SLOT_BITS-1:0];
+  assign op_in_range     = claim_queued | (POS_BITS'(withdraw_offset) < used);
 
   // The tail word holds an entry once the tail has left lane 0. Before that
   // its address may still hold the head word of a full list.
@@ -273,8 +279,9 @@ module bank_ctrl
     end
   end
 
+  // Loaded whenever an operation is ready, and used only after a read.
   always_ff @(posedge clk) begin
-    if (op_read) begin
+    if (op_ready) begin
       rmw_slot     <= op_slot;
       rmw_withdraw <= ~claim_queued;
     end
@@ -297,12 +304,26 @@ module bank_ctrl
   // ==========================================================================
 
   // A word is marked once, by the change that removes its last live entry,
-  // and the head clears the mark as it passes.
+  // and the head clears the mark as it passes. The mark is set one cycle
+  // after the write, since the empty test follows the bank read data, and
+  // the scan grant waits for it.
   assign head_advance = empty_map[head_word[7:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_pending <= 1'b0;
+    end else begin
+      map_pending <= rmw_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_word <= rmw_slot[SLOT_BITS-1:2];
+  end
 
   for (genvar w = 0; w < WORDS; w++) begin : g_map
     assign map_clear[w] = head_word[7:0] == 8'(w);
-    assign map_set[w]   = rmw_empty & (rmw_slot[SLOT_BITS-1:2] == 8'(w));
+    assign map_set[w]   = map_pending & (map_word == 8'(w));
   end
 
   always_ff @(posedge clk) begin
@@ -323,7 +344,22 @@ module bank_ctrl
   assign cover_lag = tail_pos - scan_top;
   assign flushed   = ~flush_lag[POS_BITS-1];
 
-  assign flush      = scan_req & ~scan_active & ~flushed & ~cover_lag[POS_BITS-1] & ~rmw_write;
+  // The flush is decided a cycle ahead, because scan_top arrives late from
+  // the tile and the write selects the bank inputs. A tail write moves the
+  // flushed position to the tail, so the decision uses that next value and
+  // never repeats a flush. The request holds until its grant, so scan_top
+  // is the same in both cycles.
+  assign flushed_next = tail_write ? ~cover_lag[POS_BITS-1] : flushed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_wanted <= 1'b0;
+    end else begin
+      flush_wanted <= scan_req & ~flushed_next & ~cover_lag[POS_BITS-1];
+    end
+  end
+
+  assign flush      = flush_wanted & ~scan_active & ~rmw_write;
   assign tail_write = tail_pending | flush;
 
   // The grant waits for the head to settle. A scan started on an empty head
@@ -333,7 +369,7 @@ module bank_ctrl
   assign grant = scan_req & ~scan_active & flushed & ~tail_pending & ~rmw_write
                  & ~claim_pending & ~claim_queued
                  & (~withdraw_pending | withdraw_in_gap)
-                 & ~head_advance;
+                 & ~head_advance & ~map_pending;
 
   // A batch whose horizon lies at or before the head still scans the head
   // word.
@@ -411,7 +447,7 @@ module bank_ctrl
       bank_we    = 1'b1;
       bank_addr  = rmw_slot[SLOT_BITS-1:2];
       bank_wdata = rmw_merged;
-    end else if (op_read) begin
+    end else if (op_ready) begin
       bank_addr = op_slot[SLOT_BITS-1:2];
     end
   end

@@ -104,6 +104,10 @@ module csr
   logic                            take_withdraw;
 
   logic [COUNTERS-1:0]             count_event;
+  logic [COUNTERS-1:0]             count_pending;
+  logic [COUNTERS-1:0][15:0]       counter_low;
+  logic [COUNTERS-1:0][15:0]       counter_high;
+  logic [COUNTERS-1:0]             low_full;
   logic [COUNTERS-1:0][31:0]       counter;
   logic [2:0]                      error_flags;
   logic [TILES-1:0]                error_tiles;
@@ -207,10 +211,6 @@ module csr
   assign read_go    = s_axil_arvalid & s_axil_arready;
   assign read_index = s_axil_araddr[11:2];
 
-  for (genvar t = 0; t < TILES; t++) begin : g_free
-    assign tile_free[t] = 11'd1024 - 11'(posted_count[t] - head_pos[t]);
-  end
-
   always_comb begin
     read_data   = 32'h0;
     read_mapped = 1'b1;
@@ -302,13 +302,52 @@ module csr
 
   assign count_event = {ent_refused, ent_dropped, ent_posted, res_matched, res_sent, hdr_accepted};
 
-  // A clear in the same cycle as an event wins, so the event is not counted.
+  // Events are registered before they count, because the stream handshakes
+  // arrive late in the cycle. A clear in the same cycle as an event wins, so
+  // the event is not counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_clear) begin
+      count_pending <= '0;
+    end else begin
+      count_pending <= count_event;
+    end
+  end
+
+  // Each counter is split in two halves. The upper half steps on a flag
+  // registered when the lower half reaches FFFF, which keeps the 16-bit carry
+  // out of the increment path.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (!rst_n || take_clear) begin
-        counter[i] <= 32'h0;
-      end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 32'h1;
+        counter_low[i]  <= 16'h0;
+        counter_high[i] <= 16'h0;
+        low_full[i]     <= 1'b0;
+      end else if (count_pending[i]) begin
+        counter_low[i] <= counter_low[i] + 16'h1;
+        low_full[i]    <= counter_low[i] == 16'hFFFE;
+        if (low_full[i]) begin
+          counter_high[i] <= counter_high[i] + 16'h1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    assign counter[i] = {counter_high[i], counter_low[i]};
+  end
+
+  // ==========================================================================
+  // Free slots
+  // ==========================================================================
+
+  // Registered in the core domain, so the ring arithmetic is not on the
+  // register read path, which has a single core period.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (!rst_n) begin
+        tile_free[t] <= 11'd1024;
+      end else begin
+        tile_free[t] <= 11'd1024 - 11'(posted_count[t] - head_pos[t]);
       end
     end
   end

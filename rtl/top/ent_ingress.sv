@@ -15,9 +15,8 @@ module ent_ingress
 
   input  logic [TILES-1:0][POS_BITS-1:0]   head_pos,
   input  logic [TILES-1:0]                 refusing,
-  output logic                             post_valid,
-  output logic [2:0]                       post_tile,
   output logic [TILES-1:0][POS_BITS-1:0]   posted_count,
+  output logic [TILES-1:0][POS_BITS-1:0]   posted_next,
 
   output logic [TILES-1:0]                 append_valid,
   input  logic [TILES-1:0]                 append_ready,
@@ -32,8 +31,11 @@ module ent_ingress
   logic                            in_valid;
   logic [KEY_BITS-1:0]             in_key;
   logic                            in_reserved;
+  logic                            post_valid;
+  logic [2:0]                      post_tile;
   logic [TILES-1:0][POS_BITS-1:0]  used;
   logic [TILES-1:0]                full;
+  logic [TILES-1:0]                full_next;
   logic [TILES-1:0]                refuse;
   logic                            ready_held;
 
@@ -65,13 +67,23 @@ module ent_ingress
   // Drop, refusal and posting
   // ==========================================================================
 
-  // A list holds at most 1,024 entries, so bit 10 of the posted length is
-  // set exactly when the tile is full. Once a tile has refused an entry it
-  // refuses every later one until software clears its error bit.
+  // Full flags are registered to keep the ring arithmetic off the posting
+  // path. A flag counts the posting of this cycle but not a head that moves
+  // in it, so a freed word is used one cycle later and a tile is never
+  // overfilled. Once a tile has refused an entry it refuses every later one
+  // until software clears its error bit.
   for (genvar t = 0; t < TILES; t++) begin : g_full
-    assign used[t]   = posted_count[t] - head_pos[t];
-    assign full[t]   = used[t][10];
-    assign refuse[t] = full[t] | refusing[t];
+    assign used[t]      = posted_count[t] - head_pos[t];
+    assign full_next[t] = used[t][10] | (queue_push[t] & (used[t] == POS_BITS'(SLOTS - 1)));
+    assign refuse[t]    = full[t] | refusing[t];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      full <= full_next;
+    end
   end
 
   assign in_reserved  = in_key[63:48] == EMPTY_CONTEXT;
@@ -83,13 +95,16 @@ module ent_ingress
   assign ent_refused  = in_valid & ~in_reserved & refuse[post_tile];
   assign refused_tile = post_tile;
 
+  // The header ingress stamps horizons from the next counts.
+  for (genvar t = 0; t < TILES; t++) begin : g_count
+    assign posted_next[t] = queue_push[t] ? posted_count[t] + POS_BITS'(1) : posted_count[t];
+  end
+
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      if (!rst_n) begin
-        posted_count[t] <= '0;
-      end else if (post_valid && (post_tile == 3'(t))) begin
-        posted_count[t] <= posted_count[t] + POS_BITS'(1);
-      end
+    if (!rst_n) begin
+      posted_count <= '0;
+    end else begin
+      posted_count <= posted_next;
     end
   end
 
@@ -117,7 +132,7 @@ module ent_ingress
 
     assign queue_count_next[t] = queue_count[t] + 3'(queue_push[t]) - 3'(queue_pop[t]);
     assign append_valid[t]     = queue_count[t] != 3'd0;
-    assign queue_high[t]   = queue_count_next[t] >= 3'd3;
+    assign queue_high[t]       = queue_count_next[t] >= 3'd3;
   end
 
   // At most two accepted entries are still on their way to a queue when

@@ -16,9 +16,7 @@ module hdr_ingress
   input  logic [127:0]                     s_hdr_tdata,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic                             post_valid,
-  input  logic [2:0]                       post_tile,
-  input  logic [TILES-1:0][POS_BITS-1:0]   posted_count,
+  input  logic [TILES-1:0][POS_BITS-1:0]   posted_next,
 
   output logic [TILES-1:0]                 hdr_valid,
   input  logic [TILES-1:0]                 hdr_ready,
@@ -89,11 +87,11 @@ module hdr_ingress
   // ==========================================================================
 
   // The input register never stalls, so a header is stamped in the cycle
-  // after its handshake. An entry handshaken in the same cycle is posted now
-  // and is counted here before the count register sees it.
+  // after its handshake. An entry handshaken in the same cycle is posted now,
+  // so the stamp takes the next posting count, which already includes it.
   assign stamped.key     = in_key;
   assign stamped.seq     = in_seq;
-  assign stamped.horizon = posted_count[in_tile] + POS_BITS'(post_valid && (post_tile == in_tile));
+  assign stamped.horizon = posted_next[in_tile];
 
   // ==========================================================================
   // Skid queue

@@ -30,7 +30,11 @@ module res_merge
   logic                   found;
   logic [2:0]             offset;
   logic [2:0]             winner;
+  logic [2:0]             selected;
   logic                   load;
+  logic                   unload;
+  logic [2:0]             buffer_next;
+  logic                   room;
   logic [63:0]            beat;
   logic [1:0]             buffer_count;
 
@@ -38,7 +42,10 @@ module res_merge
   // Arbiter
   // ==========================================================================
 
-  // Requests are rotated so that the tile after the last winner comes first.
+  // The arbiter picks the tile for the next cycle, and res_ready comes
+  // straight from its register, because the tile samples ready early in the
+  // cycle. While no tile requests, ready stays with the last winner, so a
+  // tile that keeps sending or starts again after a pause loses no cycle.
   assign request_twice   = {res_valid, res_valid};
   assign request_rotated = TILES'(request_twice >> pointer);
 
@@ -55,19 +62,25 @@ module res_merge
 
   assign winner = pointer + offset;
 
-  // The buffer takes a beat only while it holds at most one, so tile ready
-  // never depends on m_res_tready.
-  assign load = found & (buffer_count != 2'd2);
-
-  for (genvar t = 0; t < TILES; t++) begin : g_ready
-    assign res_ready[t] = load & (winner == 3'(t));
-  end
+  // The buffer must have room for a beat in the next cycle. A beat is taken
+  // only while it would hold at most one, so ready never depends on
+  // m_res_tready in the same cycle.
+  assign load        = |(res_valid & res_ready);
+  assign unload      = m_res_tvalid & m_res_tready;
+  assign buffer_next = 3'(buffer_count) + 3'(load) - 3'(unload);
+  assign room        = buffer_next < 3'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= 3'd0;
-    end else if (load) begin
-      pointer <= winner + 3'd1;
+      pointer   <= 3'd0;
+      selected  <= 3'd0;
+      res_ready <= '0;
+    end else begin
+      if (found && room) begin
+        pointer  <= winner + 3'd1;
+        selected <= winner;
+      end
+      res_ready <= room ? (TILES'(1) << (found ? winner : selected)) : '0;
     end
   end
 
@@ -77,11 +90,11 @@ module res_merge
 
   always_comb begin
     beat        = 64'h0;
-    beat[31:0]  = res_seq[winner];
-    beat[41:32] = res_match[winner] ? res_slot[winner] : '0;
-    beat[44:42] = winner;
-    beat[59:48] = res_horizon[winner];
-    beat[63]    = res_match[winner];
+    beat[31:0]  = res_seq[selected];
+    beat[41:32] = res_match[selected] ? res_slot[selected] : '0;
+    beat[44:42] = selected;
+    beat[59:48] = res_horizon[selected];
+    beat[63]    = res_match[selected];
   end
 
   // ==========================================================================

@@ -80,9 +80,8 @@ module tme_top
   logic [TILES-1:0][POS_BITS-1:0]       res_horizon;
 
   // Entries and lists
-  logic                                 post_valid;
-  logic [2:0]                           post_tile;
   logic [TILES-1:0][POS_BITS-1:0]       posted_count;
+  logic [TILES-1:0][POS_BITS-1:0]       posted_next;
   logic [TILES-1:0][POS_BITS-1:0]       head_pos;
   logic [TILES-1:0]                     append_valid;
   logic [TILES-1:0]                     append_ready;
@@ -191,9 +190,7 @@ module tme_top
     .s_hdr_tvalid (s_hdr_tvalid),
     .s_hdr_tready (s_hdr_tready),
     .s_hdr_tdata  (s_hdr_tdata),
-    .post_valid   (post_valid),
-    .post_tile    (post_tile),
-    .posted_count (posted_count),
+    .posted_next  (posted_next),
     .hdr_valid    (hdr_valid),
     .hdr_ready    (hdr_ready),
     .hdr_key      (hdr_key),
@@ -211,17 +208,16 @@ module tme_top
     .s_ent_tready (s_ent_tready),
     .s_ent_tdata  (s_ent_tdata),
     .head_pos     (head_pos),
-    .post_valid   (post_valid),
-    .post_tile    (post_tile),
+    .refusing     (refusing),
     .posted_count (posted_count),
+    .posted_next  (posted_next),
     .append_valid (append_valid),
     .append_ready (append_ready),
     .append_key   (append_key),
     .ent_posted   (ent_posted),
     .ent_dropped  (ent_dropped),
     .ent_refused  (ent_refused),
-    .refused_tile (refused_tile),
-    .refusing     (refusing)
+    .refused_tile (refused_tile)
   );
 
   res_merge u_res_merge (
