@@ -255,6 +255,8 @@ module tme_tb;
   logic [31:0] model_refuse_count;
   logic [15:0] model_error;
   logic        withdraw_expected_q [$];
+  logic        model_withdraw_done;
+  logic        model_withdraw_live;
 
   int          settle_cycles;
 
@@ -280,6 +282,8 @@ module tme_tb;
     model_refuse_count = 0;
     model_error        = 0;
     withdraw_expected_q.delete();
+    model_withdraw_done = 1'b0;
+    model_withdraw_live = 1'b0;
   endfunction
 
   function automatic void model_clear_counters();
@@ -435,6 +439,8 @@ module tme_tb;
   longint       header_accept_cycle;
   longint       entry_accept_cycle;
   logic         idle_garbage;
+  logic         stream_pause;
+  logic         ready_pause;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -477,7 +483,7 @@ module tme_tb;
         header_busy = 1'b0;
         header_idle = 0;
       end
-      if (!header_busy && header_queue.size() > 0 && item_ready(header_queue[0], header_idle)) begin
+      if (!header_busy && !stream_pause && header_queue.size() > 0 && item_ready(header_queue[0], header_idle)) begin
         item = header_queue.pop_front();
         if (item.timed && item.strict && cycle != item.at_cycle) begin
           fail($sformatf("header offered at cycle %0d, not at %0d", cycle, item.at_cycle));
@@ -510,7 +516,7 @@ module tme_tb;
         entry_busy = 1'b0;
         entry_idle = 0;
       end
-      if (!entry_busy && entry_queue.size() > 0 && item_ready(entry_queue[0], entry_idle)) begin
+      if (!entry_busy && !stream_pause && entry_queue.size() > 0 && item_ready(entry_queue[0], entry_idle)) begin
         item = entry_queue.pop_front();
         if (item.timed && item.strict && cycle != item.at_cycle) begin
           fail($sformatf("entry offered at cycle %0d, not at %0d", cycle, item.at_cycle));
@@ -538,6 +544,10 @@ module tme_tb;
   task automatic run_ready_driver();
     forever begin
       wait_drive();
+      if (ready_pause) begin
+        m_res_tready = 1'b0;
+        continue;
+      end
       case (ready_mode)
         READY_ALWAYS: m_res_tready = 1'b1;
         READY_NEVER:  m_res_tready = 1'b0;
@@ -1259,6 +1269,15 @@ module tme_tb;
     expect_register("ERROR", REG_ERROR, {16'h0, model_error}, 32'h0000_FF07);
   endfunction
 
+  // Was live is defined only with done, and claims never touch either bit.
+  function automatic void expect_withdraw_status();
+    if (model_withdraw_done) begin
+      expect_register("WITHDRAW_STATUS", REG_WITHDRAW_STATUS, {29'h0, model_withdraw_live, 2'b10}, 32'h7);
+    end else begin
+      expect_register("WITHDRAW_STATUS", REG_WITHDRAW_STATUS, 32'h0, 32'h3);
+    end
+  endfunction
+
   task automatic check_tiles();
     expect_tiles();
     wait_registers();
@@ -1279,6 +1298,7 @@ module tme_tb;
     expect_tiles();
     expect_counters();
     expect_errors();
+    expect_withdraw_status();
     wait_registers();
   endtask
 
@@ -1302,15 +1322,25 @@ module tme_tb;
     if (status[0]) fail("withdraw still busy after 400 reads");
   endtask
 
-  task automatic withdraw_slot(input int tile, input int slot);
+  task automatic withdraw_begin(input int tile, input int slot);
+    reg_write(REG_WITHDRAW, {19'h0, 3'(tile), 10'(slot)}, RESP_OKAY);
+  endtask
+
+  task automatic withdraw_end(input int tile, input int slot);
     logic [31:0] status;
     logic        expected_live;
-    reg_write(REG_WITHDRAW, {19'h0, 3'(tile), 10'(slot)}, RESP_OKAY);
     wait_withdraw(status);
     expected_live = withdraw_expected_q.size() > 0 ? withdraw_expected_q.pop_front() : 1'b0;
     if (status[2:0] !== {expected_live, 2'b10}) begin
       fail($sformatf("withdraw of tile %0d slot %0d: WITHDRAW_STATUS %h, expected done and was_live %b", tile, slot, status, expected_live));
     end
+    model_withdraw_done = 1'b1;
+    model_withdraw_live = expected_live;
+  endtask
+
+  task automatic withdraw_slot(input int tile, input int slot);
+    withdraw_begin(tile, slot);
+    withdraw_end(tile, slot);
   endtask
 
   task automatic clear_refusals(input int tile);
@@ -1327,6 +1357,48 @@ module tme_tb;
     beat = result_by_seq[seq];
     if (beat[63] !== matched || (matched && beat[41:32] !== 10'(slot)) || beat[59:48] !== 12'(horizon)) begin
       fail($sformatf("sequence %h: result %h, expected match %b slot %0d horizon %0d", seq, beat, matched, slot, horizon));
+    end
+  endtask
+
+  // ==========================================================================
+  // Batches in a known order
+  // ==========================================================================
+
+  // A lone miss first scans the tile's list, which must be longer than
+  // LONE_SCAN_WORDS, and the tile's next headers gather behind it into one
+  // batch in handshake order. Tiles take their turn on the header stream.
+  localparam int LONE_GAP        = 8;
+  localparam int LONE_SCAN_WORDS = 40;
+
+  task automatic push_lone_miss(input int tile);
+    if (model_words(tile, model_posted[tile]) < LONE_SCAN_WORDS) begin
+      fail($sformatf("tile %0d list of %0d words is too short to gather a batch", tile, model_words(tile, model_posted[tile])));
+    end
+    push_header(miss_key(tile), take_seq(), 0);
+  endtask
+
+  // With m_res held, misses are offered one at a time until one waits for
+  // STALL_CYCLES. The tile then holds a full gather buffer, a full ingress
+  // queue and one header on the port, and the headers offered next join
+  // the batch after that buffer.
+  localparam int STALL_CYCLES = 60;
+
+  task automatic stall_tile(input int tile);
+    longint offered;
+    int     count;
+    ready_mode = READY_NEVER;
+    count      = 0;
+    forever begin
+      push_header(miss_key(tile), take_seq(), 0);
+      count++;
+      while (header_queue.size() > 0) wait_drive();
+      offered = cycle;
+      while (header_busy && cycle - offered < STALL_CYCLES) wait_drive();
+      if (header_busy) break;
+      if (count > 120) begin
+        fail($sformatf("tile %0d takes headers without end while m_res is held", tile));
+        break;
+      end
     end
   endtask
 
@@ -1978,6 +2050,130 @@ module tme_tb;
     expect_result(seq_after, 1'b1, 400, 409);
   endtask
 
+  // An entry follows every header of a full batch, so each batch position
+  // carries its own horizon. One more header waits in the ingress queue
+  // and offers a later horizon to the gather buffer.
+  task automatic order_batch_horizons(input int batch);
+    longint      at;
+    logic [63:0] key;
+    at = cycle + 4;
+    for (int t = 0; t < TILES; t++) begin
+      key = make_key(16'h0B60 + 16'(t), 16'h0077, 32'h0000_7700 + 32'(t));
+      if (model_words(t, model_posted[t]) < LONE_SCAN_WORDS + 2 * batch) fail($sformatf("tile %0d list is too short to gather a batch", t));
+      header_queue.push_back(timed_item(make_header(miss_key(t), take_seq(), 32'h0), at, 1'b1));
+      at += LONE_GAP;
+      for (int position = 0; position <= batch; position++) begin
+        header_queue.push_back(timed_item(make_header(key, take_seq(), 32'h0), at, 1'b1));
+        if (position < batch) entry_queue.push_back(timed_item({64'h0, key}, at + 1, 1'b1));
+        at += 2;
+      end
+    end
+    wait_streams_idle(int'(at - cycle) + 100);
+    wait_results(20000);
+  endtask
+
+  // ==========================================================================
+  // Comparator sweep
+  // ==========================================================================
+
+  localparam logic [15:0] SWEEP_CONTEXT    = 16'h0A50;
+  localparam logic [15:0] SWEEP_SOURCE     = 16'h3C5A;
+  localparam logic [31:0] SWEEP_TAG        = 32'h5A3C_0F00;
+  localparam int          SWEEP_MISS_KINDS = 9;
+  localparam int          SWEEP_MISS_WORDS = 5 * SWEEP_MISS_KINDS;
+  localparam int          SWEEP_ROUNDS     = 16;
+
+  function automatic logic [63:0] sweep_header_key(int tile);
+    return make_key(SWEEP_CONTEXT + 16'(tile), SWEEP_SOURCE, SWEEP_TAG + 32'(tile));
+  endfunction
+
+  // Each kind misses the header key in one way. The other context keeps
+  // the tile, so only the context comparator tells the two apart.
+  function automatic logic [63:0] sweep_miss_key(int tile, int kind);
+    logic [15:0] context_value;
+    logic [15:0] other_context;
+    logic [15:0] other_source;
+    logic [31:0] tag;
+    logic [31:0] other_tag;
+    context_value = SWEEP_CONTEXT + 16'(tile);
+    other_context = context_value ^ 16'h4008;
+    other_source  = SWEEP_SOURCE ^ 16'h0101;
+    tag           = SWEEP_TAG + 32'(tile);
+    other_tag     = tag ^ 32'h0001_0010;
+    case (kind)
+      0:       return make_key(context_value, other_source, other_tag);
+      1:       return make_key(context_value, SWEEP_SOURCE, other_tag);
+      2:       return make_key(context_value, other_source, tag);
+      3:       return make_key(other_context, SWEEP_SOURCE, tag);
+      4:       return make_key(context_value, ANY_SOURCE, other_tag);
+      5:       return make_key(context_value, other_source, ANY_TAG);
+      6:       return make_key(other_context, ANY_SOURCE, ANY_TAG);
+      7:       return make_key(other_context, ANY_SOURCE, tag);
+      default: return make_key(other_context, SWEEP_SOURCE, ANY_TAG);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] sweep_match_key(int tile, int kind);
+    logic [15:0] context_value;
+    logic [31:0] tag;
+    context_value = SWEEP_CONTEXT + 16'(tile);
+    tag           = SWEEP_TAG + 32'(tile);
+    case (kind)
+      0:       return make_key(context_value, SWEEP_SOURCE, tag);
+      1:       return make_key(context_value, ANY_SOURCE, tag);
+      2:       return make_key(context_value, SWEEP_SOURCE, ANY_TAG);
+      default: return make_key(context_value, ANY_SOURCE, ANY_TAG);
+    endcase
+  endfunction
+
+  // Misses of every kind sit in every lane ahead of the matches, and header
+  // b of round r takes the match of kind r / 4 in lane (b + r) mod 4, so a
+  // comparator term stuck either way changes some result.
+  task automatic order_comparator_sweep();
+    int batch;
+    int posted [TILES];
+    read_batch(batch);
+    fresh_lists();
+
+    // misses in every lane, enough words for the lone misses
+    for (int word = 0; word < SWEEP_MISS_WORDS; word++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int t = 0; t < TILES; t++) push_entry(sweep_miss_key(t, word % SWEEP_MISS_KINDS), 0);
+      end
+    end
+    for (int t = 0; t < TILES; t++) posted[t] = 4 * SWEEP_MISS_WORDS;
+    wait_streams_idle(4 * SWEEP_MISS_WORDS * TILES + 100);
+
+    // one full batch per tile and round
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int t = 0; t < TILES; t++) begin
+        while (posted[t] % 4 != round % 4) begin
+          push_entry(sweep_miss_key(t, round % SWEEP_MISS_KINDS), 0);
+          posted[t]++;
+        end
+      end
+      for (int b = 0; b < batch; b++) begin
+        for (int t = 0; t < TILES; t++) push_entry(sweep_match_key(t, round / 4), 0);
+      end
+      for (int t = 0; t < TILES; t++) posted[t] += batch;
+      wait_streams_idle(4 * batch * TILES + 100);
+      for (int t = 0; t < TILES; t++) begin
+        push_lone_miss(t);
+        for (int b = 0; b < batch; b++) push_header(sweep_header_key(t), take_seq(), (b == 0) ? LONE_GAP : 0);
+      end
+      wait_streams_idle(4 * batch * TILES + 100);
+      wait_results(20000);
+    end
+
+    // Context FFFF headers go to tile 7 and must not take its claimed slots.
+    push_lone_miss(7);
+    for (int b = 0; b < batch; b++) push_header(make_key(EMPTY_CONTEXT, SWEEP_SOURCE, SWEEP_TAG + 32'd7), take_seq(), (b == 0) ? LONE_GAP : 0);
+    wait_streams_idle(4 * batch + 100);
+    wait_results(20000);
+    order_batch_horizons(batch);
+    check_model_state();
+  endtask
+
   task automatic test_order();
     settle_cycles = 300;
     order_entry_after_header();
@@ -1987,6 +2183,7 @@ module tme_tb;
     order_two_headers();
     order_append_during_scan();
     check_model_state();
+    order_comparator_sweep();
   endtask
 
   // ==========================================================================
@@ -2129,6 +2326,7 @@ module tme_tb;
     expect_counters();
     expect_errors();
     expect_tiles();
+    expect_withdraw_status();
     wait_registers();
     file_mode = 1'b0;
     note($sformatf("case %s played, %0d cycles", case_name[index], length));
@@ -2219,6 +2417,122 @@ module tme_tb;
     wait_registers();
     send_and_wait(make_key(16'h0000, 16'h0066, 32'd5), seq);
     expect_result(seq, 1'b1, 5, SLOTS + 48);
+    check_model_state();
+    full_scan_addresses();
+  endtask
+
+  // ==========================================================================
+  // Scan addresses
+  // ==========================================================================
+
+  int scan_pushed  [TILES];
+  int scan_probes  [TILES];
+  int scan_claimed [TILES];
+
+  function automatic logic [63:0] filler_key(int tile);
+    return make_key(16'h0C30 + 16'(tile), 16'h00A1, 32'h0000_A1A1);
+  endfunction
+
+  function automatic logic [63:0] probe_key(int tile);
+    return make_key(16'h0C30 + 16'(tile), 16'h00B2, 32'h0000_B2B2);
+  endfunction
+
+  // Every tile posts fillers up to the target and a header claims each
+  // filler soon after, so the lists stay short while the posting counts
+  // run through every word position.
+  task automatic advance_lists(input int target);
+    int   entry_tile;
+    int   header_tile;
+    int   t;
+    logic done;
+    entry_tile  = 0;
+    header_tile = 0;
+    done        = 1'b0;
+    while (!done) begin
+      wait_drive();
+      if (entry_queue.size() < 2) begin
+        for (int k = 0; k < TILES; k++) begin
+          t = (entry_tile + k) % TILES;
+          if (scan_pushed[t] < target && model_settled_free(t) - entries_in_flight(t) > 16) begin
+            push_entry(filler_key(t), 0);
+            scan_pushed[t]++;
+            entry_tile = t + 1;
+            break;
+          end
+        end
+      end
+      if (header_queue.size() < 2) begin
+        for (int k = 0; k < TILES; k++) begin
+          t = (header_tile + k) % TILES;
+          if (model_posted[t] - scan_probes[t] > scan_claimed[t]) begin
+            push_header(filler_key(t), take_seq(), 0);
+            scan_claimed[t]++;
+            header_tile = t + 1;
+            break;
+          end
+        end
+      end
+      done = 1'b1;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (scan_pushed[tile] < target || model_posted[tile] - scan_probes[tile] > scan_claimed[tile]) done = 1'b0;
+      end
+      if (cycle > watchdog_cycles - 2000) begin
+        fail($sformatf("posting counts did not reach %0d", target));
+        break;
+      end
+    end
+    wait_streams_idle(1000);
+    wait_results(5000);
+  endtask
+
+  // The probe entry sits in the word before the scan's last word, which
+  // holds one filler. The two probe headers join a short batch behind a
+  // full batch of misses, and m_res takes one beat in ten, so the final
+  // read waits while the result store drains. Reading any earlier word
+  // again would give the probe entry to the second header as well.
+  task automatic probe_scan_end(input int last_word);
+    logic [31:0] seq_first;
+    logic [31:0] seq_second;
+    int          position;
+    advance_lists(4 * (last_word - 1) + 1);
+    for (int t = 0; t < TILES; t++) begin
+      push_entry(probe_key(t), 0);
+      for (int i = 0; i < 3; i++) push_entry(filler_key(t), 0);
+      scan_pushed[t] += 4;
+      scan_probes[t]++;
+    end
+    wait_streams_idle(200);
+    position = 4 * (last_word - 1) + 1;
+    for (int t = 0; t < TILES; t++) begin
+      stall_tile(t);
+      seq_first  = take_seq();
+      seq_second = take_seq();
+      push_header(probe_key(t), seq_first, 0);
+      push_header(probe_key(t), seq_second, 0);
+      ready_percent = 10;
+      ready_mode    = READY_RANDOM;
+      wait_streams_idle(500);
+      wait_results(5000);
+      ready_mode    = READY_ALWAYS;
+      ready_percent = 70;
+      expect_result(seq_first, 1'b1, position % SLOTS, (position + 4) % POS_RANGE);
+      expect_result(seq_second, 1'b0, 0, (position + 4) % POS_RANGE);
+    end
+    note($sformatf("scan ending at word position %0d probed in every tile", last_word));
+  endtask
+
+  // The last words 255, 511 and 512 set every bit of a word position.
+  task automatic full_scan_addresses();
+    fresh_lists();
+    for (int t = 0; t < TILES; t++) begin
+      scan_pushed[t]  = 0;
+      scan_probes[t]  = 0;
+      scan_claimed[t] = 0;
+    end
+    probe_scan_end(255);
+    probe_scan_end(511);
+    probe_scan_end(512);
+    advance_lists(scan_pushed[0]);
     check_model_state();
   endtask
 
@@ -2809,6 +3123,63 @@ module tme_tb;
     wait_withdraw(status);
     if (status[2:0] !== 3'b110) fail($sformatf("WITHDRAW_STATUS %h after the scan, expected done and was_live", status));
     if (withdraw_expected_q.size() > 0) void'(withdraw_expected_q.pop_front());
+    model_withdraw_done = 1'b1;
+    model_withdraw_live = 1'b1;
+    check_model_state();
+  endtask
+
+  function automatic logic [63:0] withdraw_key(int tile, int number);
+    return make_key(16'h0D00 + 16'(tile), 16'h0D0D, 32'(number));
+  endfunction
+
+  localparam int WITHDRAW_FILLERS = 400;
+
+  // Each trial writes WITHDRAW while a header scans the long list ahead of
+  // its claim, so the withdraw must stay busy until the claim is done.
+  // Trial 0 names the slot that the header claims, trial 1 a live slot.
+  task automatic csr_withdraw_tiles();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  resp;
+    logic [31:0] seq;
+    int          slot;
+    fresh_lists();
+    for (int i = 0; i < 10 + WITHDRAW_FILLERS; i++) begin
+      for (int t = 0; t < TILES; t++) push_entry(withdraw_key(t, (i < 10) ? i : 1000 + i), 0);
+    end
+    wait_streams_idle(4 * (10 + WITHDRAW_FILLERS) * TILES);
+    wait_cycles(30);
+    for (int t = 0; t < TILES; t++) begin
+
+      // inner word, tail word and a slot past the tail
+      withdraw_slot(t, 5);
+      withdraw_slot(t, 9 + WITHDRAW_FILLERS);
+      withdraw_slot(t, 700);
+
+      // against a queued claim
+      for (int trial = 0; trial < 2; trial++) begin
+        seq = take_seq();
+        push_header(withdraw_key(t, 2 + trial), seq, 0);
+        wait_streams_idle(100);
+        wait_cycles(20);
+        slot = 2 + 2 * trial;
+        withdraw_begin(t, slot);
+        reg_read(REG_WITHDRAW_STATUS, status);
+        if (status[1:0] !== 2'b01) fail($sformatf("tile %0d: WITHDRAW_STATUS %h during a scan with a claim, expected busy", t, status));
+        reg_read(REG_STATUS, data);
+        if (!data[2]) fail($sformatf("tile %0d: STATUS %h during a scan with a claim, expected withdraw busy", t, data));
+        axil_write(REG_WITHDRAW, {19'h0, 3'(t), 10'd8}, 4'hF, 0, 0, resp);
+        expect_response("WITHDRAW while another waits for a claim", resp, RESP_SLVERR);
+        if (result_by_seq.exists(seq)) fail($sformatf("tile %0d: the scan ended before the withdraw was seen busy", t));
+        withdraw_end(t, slot);
+      end
+
+      // withdrawn entries stay out of reach
+      push_header(withdraw_key(t, 4), take_seq(), 0);
+      push_header(withdraw_key(t, 5), take_seq(), 0);
+      push_header(withdraw_key(t, 6), take_seq(), 0);
+      quiesce();
+    end
     check_model_state();
   endtask
 
@@ -2820,6 +3191,7 @@ module tme_tb;
     csr_error_bits();
     csr_handshakes();
     csr_withdraw();
+    csr_withdraw_tiles();
   endtask
 
   // ==========================================================================
@@ -2938,6 +3310,52 @@ module tme_tb;
   // Test: scan shift
   // ==========================================================================
 
+  localparam int QUIET_CYCLES = 8;
+
+  // No transfer is offered from the rise of scan_en until the quiet window
+  // after its fall has closed, four cycles of margin included.
+  task automatic scan_en_pulse(input int length);
+    stream_pause = 1'b1;
+    while (header_busy || entry_busy) wait_drive();
+    ready_pause = 1'b1;
+    wait_cycles(2);
+    scan_en = 1'b1;
+    wait_cycles(length);
+    scan_en = 1'b0;
+    wait_cycles(QUIET_CYCLES + 4);
+    ready_pause  = 1'b0;
+    stream_pause = 1'b0;
+  endtask
+
+  // Pulses of scan_en shorter than the quiet window open no gate, so no
+  // flop takes chain data and traffic goes on as if nothing happened.
+  task automatic capture_pulses();
+    longint stop_cycle;
+    int     pulses;
+    traffic_header_percent = 40;
+    traffic_entry_percent  = 45;
+    traffic_free_margin    = 100;
+    ready_percent          = 70;
+    traffic_stop           = 1'b0;
+    ready_mode             = READY_RANDOM;
+    stop_cycle             = cycle + 3000;
+    pulses                 = 0;
+    fork
+      random_traffic(stop_cycle);
+      begin
+        wait_cycles(300);
+        while (cycle < stop_cycle - 150) begin
+          scan_en_pulse(2 + random_below(RANDOM_TEST, QUIET_CYCLES - 2));
+          pulses++;
+          wait_cycles(30 + random_below(RANDOM_TEST, 50));
+        end
+      end
+    join
+    ready_mode = READY_ALWAYS;
+    note($sformatf("%0d scan_en pulses in capture", pulses));
+    check_model_state();
+  endtask
+
   task automatic test_shift();
     logic [16:0] previous;
     logic [15:0] status;
@@ -2946,6 +3364,7 @@ module tme_tb;
     tap_write_scan_cfg(make_scan_cfg(1'b1, RESET_PHASES), previous);
     wait_cycles(50);
     reg_expect("STATUS.scan_mode", REG_STATUS, 32'h2, 32'h7);
+    capture_pulses();
     quiesce();
 
     // Output checks stop while chains shift, because the shifted data
@@ -3165,6 +3584,8 @@ module tme_tb;
     header_accept_cycle = 0;
     entry_accept_cycle  = 0;
     idle_garbage        = 1'b0;
+    stream_pause        = 1'b0;
+    ready_pause         = 1'b0;
     ready_mode          = READY_NEVER;
     ready_percent       = 70;
     ready_stall         = 0;
@@ -3240,9 +3661,9 @@ module tme_tb;
       "workload":  watchdog_cycles = 40000;
       "latency":   watchdog_cycles = 40000;
       "random":    watchdog_cycles = 30000;
-      "order":     watchdog_cycles = 40000;
+      "order":     watchdog_cycles = 80000;
       "cases":     watchdog_cycles = 200000;
-      "full":      watchdog_cycles = 40000;
+      "full":      watchdog_cycles = 80000;
       "reset":     watchdog_cycles = 60000;
       "reset_all": watchdog_cycles = 100000;
       "csr":       watchdog_cycles = 40000;
