@@ -39,7 +39,7 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "tme_tile"
 lef  = "build/tme_tile/views/tme_tile.lef"
 gds  = "build/tme_tile/final/tme_tile.gds"
-lib  = { slow = "build/tme_tile/views/tme_tile_slow.lib", fast = "build/tme_tile/views/tme_tile_fast.lib", typical = "build/tme_tile/views/tme_tile_typical.lib" }
+lib  = { slow = "build/tme_tile/views/tme_tile_SS.lib", fast = "build/tme_tile/views/tme_tile_FF.lib", typical = "build/tme_tile/views/tme_tile_TT.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

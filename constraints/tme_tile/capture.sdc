@@ -86,7 +86,7 @@ set_input_delay {*}$outside -min 0 [get_ports {ent_data[*]}]
 set entry_in [get_ports {ent_valid ent_pos[*] ent_last ent_scan_ack}]
 set_input_delay {*}$outside -max 270 $entry_in
 set_input_delay {*}$outside -min 0 $entry_in
-set entry_out [get_ports {ent_scan_req ent_scan_top[*]}]
+set entry_out [get_ports {ent_scan_req ent_scan_top[*] ent_last_ready}]
 set_output_delay {*}$outside -max 330 $entry_out
 set_output_delay {*}$outside -min 0 $entry_out
 

@@ -73,6 +73,9 @@ set kit_tap         TAPCELL_ASAP7_75t_$primary_vt
 set kit_clock_gate  ICGx1_ASAP7_75t_R
 set kit_lockup      DHLx1_ASAP7_75t_R
 set kit_port_driver BUFx2_ASAP7_75t_R
+set kit_fillers     [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    set cell ${cell}_ASAP7_75t_$primary_vt
+}]
 
 # plain flop and its scan replacement, by drive
 set kit_scan_map {

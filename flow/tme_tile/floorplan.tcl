@@ -20,17 +20,23 @@ source $kit_dir/setRC.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The tile's cells take about 4,000 um2, which at 52% needs 7,706 um2 of core.
-# The bounding box is 89 x 130 um (11,570 um2), and the south-east notch of
-# 42 x 92 um (3,864 um2, a third of the box) holds the top's bank, which is
-# 33.25 x 84 um with all its pins on the west edge. The bank stands upright
-# there, 4 um above the spine edge, with 8.75 um beside it for the top's wires
-# and 4 um above it.
+# The tile's cells take 5,454 um2 once placed (scan flops, taps, port
+# buffers and repair), which at 52% needs 10,490 um2 of core. The bounding
+# box is 102 x 150 um (15,300 um2). The south-east notch of 48 x 100 um
+# (4,800 um2, 31.4% of the box) holds the top's bank, which leaves a side
+# arm 54 um wide and an upper arm 50 um high.
+#
+# The bank (33.25 x 84 um, all pins on its west edge) stands upright in the
+# notch, R0 in the tile's frame, with its origin at (68.75, 4.032). Its pin
+# edge then faces the side arm across a 14.75 um gap for the top's wires,
+# its east edge is flush with the tile's, and 12.1 um of the notch stay free
+# above it. In the mirrored row the bank is mirrored with the tile.
 #
 # Rows snap to the site (0.054 um) and row (0.27 um) grid, inset by 4 sites
 # and one row from the west and south edges to keep the rails inside the box.
-# The arm edge falls at x = 46.98 um and the notch top at y = 92.07 um, so
-# the L core holds 46.764 x 91.8 + 88.776 x 37.8 = 7,648.6 um2.
+# The notch top rounds up to the row edge at y = 100.17 um and the top row
+# ends at 149.85 um, so the L core holds 53.784 x 99.9 + 101.736 x 49.68 =
+# 10,427 um2, 52.3% at 5,454 um2.
 
 initialize_floorplan -site $kit_site -die_area $die_outline -core_area $core_outline
 source $kit_dir/openRoad/make_tracks.tcl
@@ -77,19 +83,19 @@ source $root/flow/tme_tile/pdn.tcl
 # top edges need a vertical layer, and M5 is the only one inside the tile's
 # M1 to M6 that is not crowded by cell pins.
 #
-# South edge, 46.8 um: 202 pins on M5 (0.048 um pitch, 974 tracks, about 880
-# clear of straps), one every four tracks or so.
+# South edge, 53.8 um: 202 pins on M5 (0.048 um pitch, 1,116 tracks, about
+# 1,000 clear of straps), one every five tracks or so.
 #
-# Notch vertical edge, 92 um: ent_data[k] on M4 at y = 4.092 + 0.144 k, the
-# height of the bank's rd_out[k] when the bank is placed at y = 4.032 um in
-# the tile's frame, so that the top joins them straight across. The other 26
-# entry pins sit below the bank, where its controller is.
+# Notch vertical edge, 100 um: ent_data[k] on M4 at y = 4.092 + 0.144 k, the
+# height of the bank's rd_out[k] with the bank at y = 4.032 um, so that the
+# top joins them straight across the gap. The other 26 entry pins sit below
+# the bank, where its controller is.
 #
-# Notch top edge, 42 um: the 13 claim pins on M5 close to the inner corner,
+# Notch top edge, 48 um: the 13 claim pins on M5 close to the inner corner,
 # above the gap beside the bank.
 
 set south [ports_matching {scan_in* scan_out* scan_en rst_n hdr_* clk res_*}]
-place_pins_along $south M5 up 0 0.6 46.6
+place_pins_along $south M5 up 0 0.6 53.6
 
 set data [ports_matching {ent_data*}]
 set first_bit [expr {$bank_origin_y + 0.060}]
@@ -103,7 +109,7 @@ set entry [lmap name [ports_matching {ent_*}] {
 place_pins_along $entry M4 left $arm_edge_x 0.5 [expr {$bank_origin_y - 0.4}]
 
 set claim [ports_matching {claim_*}]
-place_pins_along $claim M5 up $notch_top_y 47.2 50.5
+place_pins_along $claim M5 up $notch_top_y 54.2 57.5
 
 # ----------------------------------------------------------------------------
 # Result

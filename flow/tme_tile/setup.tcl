@@ -16,6 +16,12 @@ set netlist    $build/synth/$design.v
 set floorplan  $build/floorplan/2_floorplan.odb
 set placed_gpl $build/place/3_1_gpl.odb
 set placed     $build/place/3_place.odb
+set clocked    $build/cts/4_cts.odb
+set routed_gr  $build/route/5_1_grt.odb
+set routed     $build/route/5_route.odb
+set final_db   $build/final/$design.odb
+set final_gds  $build/final/$design.gds
+set final_v    $build/final/$design.v
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -28,20 +34,21 @@ set views_sdc $root/constraints/tme_tile/func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set die_outline   {0 0 89 0 89 130 0 130}
-set core_outline  {0.216 0.27 46.98 0.27 46.98 92.07 88.992 92.07 88.992 129.87 0.216 129.87}
-set notch_box     {46.98 0 89 92.07}
-set arm_edge_x    46.98
-set notch_top_y   92.07
+set die_outline   {0 0 102 0 102 150 0 150}
+set core_outline  {0.216 0.27 54 0.27 54 100.17 101.952 100.17 101.952 149.85 0.216 149.85}
+set notch_box     {54 0 102 100.17}
+set arm_edge_x    54
+set notch_top_y   100.17
+set bank_origin_x 68.75
 set bank_origin_y 4.032
 set tile_layers   {M1 M2 M3 M4 M5 M6}
 set tap_distance  25
 
 # pin edges: ports, layer, edge axis and position, extent along the edge (um)
 set pin_edges {
-    ent_*    M4  x  46.98   0.27  92.07
-    claim_*  M5  y  92.07  46.98  88.992
-    *        M5  y   0      0.216 46.98
+    ent_*    M4  x   54     0.27  100.17
+    claim_*  M5  y  100.17  54    101.952
+    *        M5  y    0     0.216  54
 }
 
 # ----------------------------------------------------------------------------
@@ -61,5 +68,20 @@ set scan_report $reports/scan_chains.txt
 
 set signal_layers   M2-M6
 set clock_layers    M4-M6
-set density_margin  0.08
+set density_margin  0.03
 set utilization_pct {50 56}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set setup_margin      20
+set hold_margin       6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment 0.25

@@ -14,16 +14,24 @@ TILE_NETLIST   := $(TILE_BUILD)/synth/tme_tile.v
 TILE_FLOORPLAN := $(TILE_BUILD)/floorplan/2_floorplan.odb
 TILE_GPL       := $(TILE_BUILD)/place/3_1_gpl.odb
 TILE_PLACED    := $(TILE_BUILD)/place/3_place.odb
+TILE_CLOCKED   := $(TILE_BUILD)/cts/4_cts.odb
+TILE_GRT       := $(TILE_BUILD)/route/5_1_grt.odb
+TILE_ROUTED    := $(TILE_BUILD)/route/5_route.odb
+TILE_FINAL     := $(TILE_BUILD)/final/tme_tile.odb
+TILE_GDS       := $(TILE_BUILD)/final/tme_tile.gds
 TILE_VIEWS     := $(TILE_BUILD)/views
 TILE_LOGS      := $(TILE_BUILD)/logs
 
+# Pinned only where the CPUs exist, since CI machines may have fewer.
+TILE_PIN     := $(shell taskset -c $(TILE_CPUS) true 2>/dev/null && echo taskset -c $(TILE_CPUS))
 TILE_RUN      = mkdir -p $(TILE_LOGS) && TILE_BUILD=$(abspath $(TILE_BUILD)) TILE_THREADS=$(TILE_THREADS) \
-                taskset -c $(TILE_CPUS)
+                $(TILE_PIN)
 TILE_OPENROAD = openroad -no_init -exit
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-views tile-check tile-early tile-image ci-tile
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-gds \
+        tile-views tile-check tile-early tile-image tile-image-routed tile-signoff ci-tile
 
-tile: tile-views tile-check
+tile: tile-gds tile-views tile-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,16 +59,57 @@ $(TILE_PLACED): $(TILE_GPL) flow/tme_tile/place_detail.tcl
 	$(TILE_RUN) $(TILE_OPENROAD) flow/tme_tile/place_detail.tcl > $(TILE_LOGS)/3_place.log 2>&1
 	@cat $(TILE_BUILD)/reports/place_wns.txt
 
+tile-cts: $(TILE_CLOCKED)
+$(TILE_CLOCKED): $(TILE_PLACED) flow/tme_tile/clock.tcl flow/common/stage_report.tcl
+	$(TILE_RUN) $(TILE_OPENROAD) flow/tme_tile/clock.tcl > $(TILE_LOGS)/4_cts.log 2>&1
+	@cat $(TILE_BUILD)/reports/cts_summary.txt
+
+tile-grt: $(TILE_GRT)
+$(TILE_GRT): $(TILE_CLOCKED) flow/tme_tile/route_global.tcl
+	$(TILE_RUN) $(TILE_OPENROAD) flow/tme_tile/route_global.tcl > $(TILE_LOGS)/5_1_grt.log 2>&1
+	@grep -E "^\[INFO GRT-0(096|097)\]|Total " $(TILE_LOGS)/5_1_grt.log | tail -4
+	@cat $(TILE_BUILD)/reports/grt_summary.txt
+
+tile-route: $(TILE_ROUTED)
+$(TILE_ROUTED): $(TILE_GRT) flow/tme_tile/route_detail.tcl
+	$(TILE_RUN) $(TILE_OPENROAD) flow/tme_tile/route_detail.tcl > $(TILE_LOGS)/5_2_route.log 2>&1
+	@grep -E "DRT-0199|Number of violations" $(TILE_LOGS)/5_2_route.log | tail -2
+
+# FINAL_SOURCE names an ECO database in place of the routed one.
+tile-final: $(TILE_FINAL)
+$(TILE_FINAL): $(TILE_ROUTED) flow/tme_tile/final.tcl
+	$(TILE_RUN) $(TILE_OPENROAD) flow/tme_tile/final.tcl > $(TILE_LOGS)/6_final.log 2>&1
+	@cat $(TILE_BUILD)/reports/final_summary.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# KLayout reads the LEF paths of a .lyt relative to the DEF's folder, and a
+# DEF read with wrong paths loses its vias with only a warning. The run-time
+# .lyt is therefore written against the final DEF's own folder.
+TILE_LYT      := $(TILE_BUILD)/final/tme_tile.lyt
+TILE_CELL_GDS := $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+tile-gds: $(TILE_GDS)
+$(TILE_GDS): $(TILE_FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(TILE_LYT) --reference-dir $(dir $(TILE_FINAL)) --lef-files $(TILE_LEFS)
+	$(TILE_PIN) klayout -zz -rd design_name=tme_tile -rd in_def=$(TILE_BUILD)/final/tme_tile.def \
+	    -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE_LYT) \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/6_gds.log 2>&1
+	@grep -E "ERROR|WARN" $(TILE_LOGS)/6_gds.log | head -5; test -s $@
+
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 
 tile-views: $(TILE_VIEWS)/tme_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/tme_tile_$(corner).lib)
 
-$(TILE_VIEWS)/tme_tile.lef: $(TILE_PLACED) flow/tme_tile/views.tcl
+$(TILE_VIEWS)/tme_tile.lef: $(TILE_FINAL) flow/tme_tile/views.tcl
 	$(TILE_RUN) env VIEW=lef $(TILE_OPENROAD) flow/tme_tile/views.tcl > $(TILE_LOGS)/views_lef.log 2>&1
 
-$(TILE_VIEWS)/tme_tile_%.lib: $(TILE_PLACED) flow/tme_tile/views.tcl
+$(TILE_VIEWS)/tme_tile_%.lib: $(TILE_FINAL) flow/tme_tile/views.tcl $(TILE_SDC)
 	$(TILE_RUN) env VIEW=$* $(TILE_OPENROAD) flow/tme_tile/views.tcl > $(TILE_LOGS)/views_$*.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -75,7 +124,10 @@ tile-check: $(TILE_CHECK_DB) flow/common/check_floorplan.tcl
 	    exit $${PIPESTATUS[0]}
 
 tile-early: $(TILE_GPL)
-	signoff run signoff/tme_tile.toml --early $(TILE_GPL) --out $(BUILD)/signoff/tme_tile.early
+	$(TILE_PIN) signoff run signoff/tme_tile.toml --early $(TILE_GPL) --out $(BUILD)/signoff/tme_tile.early
+
+tile-signoff: $(TILE_GDS)
+	$(TILE_PIN) signoff run signoff/tme_tile.toml -j $(TILE_THREADS) --out $(BUILD)/signoff/tme_tile
 
 # Both checks run whatever the first one finds.
 ci-tile:
@@ -94,4 +146,8 @@ TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.
 
 tile-image: $(TILE_PLACED) flow/common/image.py
 	$(TILE_RUN) env IMAGE_DEF=$(TILE_BUILD)/place/3_place.def IMAGE_PNG=$(TILE_BUILD)/tme_tile_placed.png \
+	    IMAGE_LEFS="$(TILE_LEFS)" $(PYTHON_EXE) flow/common/image.py
+
+tile-image-routed: $(TILE_FINAL) flow/common/image.py
+	$(TILE_RUN) env IMAGE_DEF=$(TILE_BUILD)/final/tme_tile.def IMAGE_PNG=$(TILE_BUILD)/tme_tile_routed.png \
 	    IMAGE_LEFS="$(TILE_LEFS)" $(PYTHON_EXE) flow/common/image.py

@@ -7,7 +7,7 @@ set_thread_count $threads
 
 # lef, or one corner (SS, TT, FF)
 set view $::env(VIEW)
-set source_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : $placed}]
+set source_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : $final_db}]
 set views $build/views
 file mkdir $views
 
@@ -39,7 +39,10 @@ set session_corners [list $view]
 set tile_views 1
 read_db $source_db
 source $root/flow/common/corners.tcl
+set clock_tree_built 1
 read_sdc $views_sdc
+set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

@@ -1,0 +1,13 @@
+# ============================================================================
+# flow.sdc                      Placement and repair constraints of the top
+# ============================================================================
+
+source constraints/tme_top/func.sdc
+
+# The flow times and buffers the scan enable distribution, so scan_en, the
+# synchronized scan_mode and the registered se are left free here. Held by
+# case analysis, se would reach every scan flop unbuffered, and its slew
+# would spoil the paths beside it.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
+unset_case_analysis [get_pins -of_objects [get_nets se] -filter "direction == output"]

@@ -1,0 +1,58 @@
+# ============================================================================
+# config.tcl                    Top-level flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+# Same threshold plan as the tile: RVT first, which gives the flops and the
+# clock cells, then LVT. No SLVT is offered.
+set kit_vts       {R L}
+source flow/common/kit.tcl
+
+set design_name   tme_top
+set build_dir     [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/tme_top"}]
+set tile_views    [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tme_tile/views"}]
+set thread_count  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set bank_master   fakeram7_256x256
+set bank_lef      $kit_dir/lef/$bank_master.lef
+set bank_lib      $kit_lib/$bank_master.lib
+set tile_master   tme_tile
+set tile_lef      $tile_views/tme_tile.lef
+set tile_libs     [dict create \
+    SS $tile_views/tme_tile_SS.lib \
+    FF $tile_views/tme_tile_FF.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set tap_distance  25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Flops under these gates shift on shift_clk0. Synchronizer first stages
+# (meta) stay plain, and so do the gates of clk_ctrl, whose enables make the
+# shift phases.
+set scan_enable_net    se
+set scan_clock_roots   {u_clk_ctrl.u_top_gate u_clk_ctrl.u_axil_gate}
+set scan_exclude       {*.meta*}
+set top_chains         4
+set tile_chains        16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set max_layer     M7

@@ -1,0 +1,218 @@
+# ============================================================================
+# floorplan.tcl                 Die, tiles, banks, pins and taps of the top
+# ============================================================================
+
+source flow/tme_top/setup.tcl
+read_physical_views
+read_verilog $build_dir/synth/tme_top.v
+link_design $design_name
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+set tile_cell [[ord::get_db] findMaster $tile_master]
+set bank_cell [[ord::get_db] findMaster $bank_master]
+set tile_w    [expr {[$tile_cell getWidth] / double($dbu)}]
+set tile_h    [expr {[$tile_cell getHeight] / double($dbu)}]
+set bank_w    [expr {[$bank_cell getWidth] / double($dbu)}]
+set bank_h    [expr {[$bank_cell getHeight] / double($dbu)}]
+
+# The notch is the part of the tile's box that no obstruction covers, at the
+# south-east corner in R0 (about 42 x 92 um).
+set arm_w     0.0
+set notch_h   $tile_h
+foreach box [$tile_cell getObstructions] {
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {$y0 < 1.0} { set arm_w [expr {max($arm_w, $x1)}] }
+    if {$x1 > $tile_w - 1.0} { set notch_h [expr {min($notch_h, $y0)}] }
+}
+set notch_w   [expr {$tile_w - $arm_w}]
+if {$notch_w < $bank_w || $notch_h < $bank_h} {
+    error "tile notch of $notch_w x $notch_h um cannot hold the $bank_w x $bank_h um bank"
+}
+puts [format "tile %.3f x %.3f um, notch %.3f x %.3f um" $tile_w $tile_h $notch_w $notch_h]
+
+# Die from the tile rows, the spine and the margins (tile 89 x 130 um):
+#   width  = 2 x 7 edge + 4 x 89 tile + 3 x 10 channel = 400 um
+#   height = 2 x 8 edge + 2 x 130 tile + 24 spine      = 300 um
+# The edges hold the taps, port buffers and the ends of the supply mesh, and
+# the 50 um bump array then lands symmetrically at 25 um from every edge.
+set edge_x    7.0
+set edge_y    8.0
+set channel   10.0
+set spine     24.0
+set die_w     [expr {2 * $edge_x + 4 * $tile_w + 3 * $channel}]
+set die_h     [expr {2 * $edge_y + 2 * $tile_h + $spine}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list 0.972 1.080 [expr {$die_w - 0.972}] [expr {$die_h - 1.080}]] \
+    -site      $kit_site
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Track alignment
+# ----------------------------------------------------------------------------
+
+# Shift a macro's target coordinate by less than one pitch so that its pins
+# on the given layer land on the top's tracks, mirrored or not.
+proc on_tracks {target master layer_name axis mirrored} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    set pin_centre ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $layer} continue
+                set pin_centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+                break
+            }
+            if {$pin_centre ne ""} break
+        }
+        if {$pin_centre ne ""} break
+    }
+    set target_dbu [expr {round($target * $dbu)}]
+    if {$pin_centre eq ""} { return [expr {$target_dbu / double($dbu)}] }
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+        set size [$master getWidth]
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+        set size [$master getHeight]
+    }
+    set pin_at [expr {$mirrored ? $target_dbu + $size - $pin_centre : $target_dbu + $pin_centre}]
+    set shift  [expr {($origin - $pin_at) % $step}]
+    if {$shift > $step / 2} { set shift [expr {$shift - $step}] }
+    return [expr {($target_dbu + $shift) / double($dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Tiles 0 to 3 form the upper row (R0) and 4 to 7 the lower row (MX), west to
+# east, so that both rows face the spine with their notches and pins.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    if {![regexp {(\d+)\D*$} [$inst getName] -> index]} { error "no tile index in [$inst getName]" }
+    dict set tiles $index $inst
+}
+if {[lsort -integer [dict keys $tiles]] ne {0 1 2 3 4 5 6 7}} {
+    error "expected tiles 0 to 7, found [dict keys $tiles]"
+}
+
+set lower_y [expr {$edge_y}]
+set upper_y [expr {$edge_y + $tile_h + $spine}]
+set tile_box {}
+dict for {index inst} $tiles {
+    set column   [expr {$index % 4}]
+    set mirrored [expr {$index >= 4}]
+    set orient   [expr {$mirrored ? "MX" : "R0"}]
+    set x [on_tracks [expr {$edge_x + $column * ($tile_w + $channel)}] $tile_cell M5 x 0]
+    set y [on_tracks [expr {$mirrored ? $lower_y : $upper_y}] $tile_cell M4 y $mirrored]
+    place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+    dict set tile_box $index [list $x $y $orient]
+    puts [format "tile %d %-24s %8.3f %8.3f %s" $index [$inst getName] $x $y $orient]
+}
+set spine_y0 [expr {[lindex [dict get $tile_box 4] 1] + $tile_h}]
+set spine_y1 [lindex [dict get $tile_box 0] 1]
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# A bank belongs to the tile whose entry data it drives. It stands upright in
+# that tile's notch, pin edge west towards the side arm across a routing gap,
+# 1 um from the tile's east edge. Its foot is set so that each rd_out[k]
+# faces the tile's ent_data[k] straight across the gap on M4.
+proc pin_centre_y {master pin} {
+    set box [lindex [[lindex [[$master findMTerm $pin] getMPins] 0] getGeometry] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set bank_east 1.0
+set bank_foot [expr {[pin_centre_y $tile_cell "ent_data\[0\]"] - [pin_centre_y $bank_cell "rd_out\[0\]"]}]
+if {$bank_foot < 0 || $bank_foot + $bank_h > $notch_h} {
+    error [format "a bank foot of %.3f um does not fit the notch" $bank_foot]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set net [[$inst findITerm "rd_out\[0\]"] getNet]
+    set owner ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $tile_master} { set owner [$iterm getInst] }
+        }
+    }
+    if {$owner eq ""} { error "bank [$inst getName] drives no tile" }
+    dict for {index tile} $tiles { if {$tile eq $owner} { set bank_tile $index } }
+    lassign [dict get $tile_box $bank_tile] tile_x tile_y orient
+    set x [expr {$tile_x + $tile_w - $bank_east - $bank_w}]
+    if {$orient eq "R0"} {
+        set y [expr {$tile_y + $bank_foot}]
+    } else {
+        set y [expr {$tile_y + $tile_h - $bank_foot - $bank_h}]
+    }
+    set x [expr {round($x / 0.048) * 0.048}]
+    place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+    puts [format "bank of tile %d %-24s %8.3f %8.3f %s, gap %.3f um" $bank_tile [$inst getName] $x $y $orient \
+        [expr {$x - ($tile_x + $arm_w)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Rows are cut over each tile's whole box, so no top cell can enter a notch.
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $kit_tap \
+    -endcap_master  $kit_tap \
+    -halo_width_x   1.0 \
+    -halo_width_y   1.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Streams, registers, clocks and resets enter at the west end of the spine,
+# test ports at the east end.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    }
+    return $names
+}
+
+set west_pins [port_names {clk rst_n axil_clk axil_rst_n s_hdr_* s_ent_* m_res_* s_axil_*}]
+set east_pins [port_names {tap_* scan_*}]
+set spine_region [format "%.3f-%.3f" $spine_y0 $spine_y1]
+set_io_pin_constraint -pin_names $west_pins -region left:$spine_region
+set_io_pin_constraint -pin_names $east_pins -region right:$spine_region
+place_pins \
+    -hor_layers       {M4 M6} \
+    -ver_layers       {M5 M7} \
+    -corner_avoidance 0 \
+    -min_distance     2 \
+    -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source flow/tme_top/scan_swap.tcl
+
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/tme_top.odb
+write_def $build_dir/floorplan/tme_top.def
