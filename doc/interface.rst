@@ -135,8 +135,11 @@ An entry that is handshaken on ``s_ent`` is treated as follows, in this order:
 
 1. If its context is 16'hFFFF it is dropped. DROP_COUNT counts it and ERROR bit 0
    is set.
-2. Otherwise, if its tile has no free slot, it is refused. REFUSE_COUNT counts it,
-   and ERROR bit 1 and the tile's bit in ERROR[15:8] are set.
+2. Otherwise, if its tile has no free slot, or the tile's bit in ERROR[15:8] is
+   still set from an earlier refusal, it is refused. REFUSE_COUNT counts it, and
+   ERROR bit 1 and the tile's bit in ERROR[15:8] are set. The refused entries of a
+   tile are therefore an unbroken tail of what software sent to it, and posting
+   resumes in the cycle after software clears the tile's bit.
 3. Otherwise it is posted. It takes the tile's next posting index p, a 12-bit
    count that starts at 0 after ``rst_n``, and the slot p mod 1024. ENT_COUNT
    counts it.
@@ -264,7 +267,8 @@ Address        Name              Access  Reset     Content
 The tile index t runs from 0 to 7. The counters are 32 bits wide and wrap. HDR_COUNT
 counts every header handshake, and RES_COUNT every result handshake. The counters,
 ERROR, WITHDRAW_STATUS, TILE_FREE and TILE_POS belong to the core domain and take
-the reset values above on ``rst_n``. Only CONTROL and the interface itself belong
+the reset values above on ``rst_n``. A counter and TILE_FREE show an event within
+two core cycles. Only CONTROL and the interface itself belong
 to the register domain.
 
 CONFIG reports the build parameters.
@@ -479,10 +483,9 @@ the core and register domains must be reset again before functional use.
 The behaviour at the ports for each reset is given below.
 
 ``rst_n`` alone
-  ``s_hdr_tready``, ``s_ent_tready`` and ``m_res_tvalid`` go low at the fourth
-  rising edge of ``clk`` after ``rst_n`` falls (two synchronizer flops, the
-  distribution register and the port register), and STATUS bit 0 reads 1 from the
-  third. Transfers before that follow the normal rules, except that headers and
+  ``s_hdr_tready``, ``s_ent_tready`` and ``m_res_tvalid`` go low at the third
+  rising edge of ``clk`` after ``rst_n`` falls, the same edge at which the core
+  units enter reset, and STATUS bit 0 reads 1 from that edge. Transfers before that follow the normal rules, except that headers and
   entries accepted in them may be lost. Headers and entries in flight are
   lost and no result is sent for them. The register interface keeps working as
   section 7 describes, and a withdraw that was busy or waiting is abandoned.
@@ -586,6 +589,7 @@ Port                 Dir  Width  Edge          Description
 ``ent_data``         in   256    notch, vert.  List word from the bank's output pins
 ``ent_pos``          in   10     notch, vert.  Bits 11:2 of the posting index of lane 0
 ``ent_last``         in   1      notch, vert.  Final word of the scan
+``ent_last_ready``   out  1      notch, vert.  At most 10 results of earlier batches wait
 ``claim_valid``      out  1      notch, hor.   Claim valid
 ``claim_ready``      in   1      notch, hor.   Claim ready
 ``claim_slot``       out  10     notch, hor.   Claimed slot
@@ -612,8 +616,11 @@ The tile and the top's bank controller work through the following sequence.
    reads the words from the head word to the word of posting index
    ``ent_scan_top`` - 1, at least one word, in ring order. ``ent_valid`` is high on
    each word and ``ent_last`` on the final one. ``ent_valid`` may be low between
-   words while a whole word is appended. The tile loads its stage 0 only when
-   ``ent_valid`` is high.
+   words while a whole word is appended. The final word is read only while
+   ``ent_last_ready`` is high, so a short scan after a full batch waits until at
+   most 10 of that batch's results have not left the tile. This keeps the first
+   result within 22 cycles of the final read address. The tile loads its stage 0
+   only when ``ent_valid`` is high.
 5. As each match stage becomes final, the tile copies its four outcomes into the
    result store and sends a claim on ``claim_*`` for each matched header, in
    arrival order. ``claim_pending`` falls once the last claim has been accepted,
