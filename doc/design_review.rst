@@ -154,13 +154,13 @@ The second review found the six cases below.
 |      |                                      |            | 0.                                   |                                    |
 +------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | 5    | fakeram7_256x256 is 33.25 x 84 um    | High,      | The bank stays in R0, MX, MY or      | CI floorplan check (macro          |
-|      | with its pins on one long edge. The  | floorplan  | R180. The tile is reshaped to a 100  | orientation, pin sides,            |
-|      | plan turned it by 90 degrees, which  |            | x 146 um box with a 46 x 100 um      | keep-outs). signoff run macros     |
+|      | with its pins on one long edge. The  | floorplan  | R180. The tile is reshaped to a 102  | orientation, pin sides,            |
+|      | plan turned it by 90 degrees, which  |            | x 150 um box with a 48 x 100 um      | keep-outs). signoff run macros     |
 |      | ASAP7 does not allow.                |            | notch at the spine-side corner, and  | check.                             |
 |      |                                      |            | the bank stands upright with its pin |                                    |
 |      |                                      |            | edge to the side arm. The L core is  |                                    |
-|      |                                      |            | 10,000 um2, sized from the first     |                                    |
-|      |                                      |            | synthesis.                           |                                    |
+|      |                                      |            | 10,500 um2, sized from the placed    |                                    |
+|      |                                      |            | area.                                |                                    |
 +------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | 6    | Asynchronous assertion of a reset    | High,      | rst_n and axil_rst_n are             | Bench +test=reset and              |
 |      | that is used as a synchronous reset  | wrong      | synchronized on both edges and       | +test=reset_all (resets alone,     |
@@ -171,7 +171,83 @@ The second review found the six cases below.
 +------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
 
-3 Status
+3 Review of the later changes
+=============================
+
+The tile's result store, the ``claim_pending`` handshake, the tail register, the
+refusal of entries, the withdraw rules, the quiet window, the synchronous reset
+assertion and the reshaped tile were reviewed against the requirements and the
+specification alone, with concrete cases worked cycle by cycle. The findings below
+each have a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Batch N-1 of 24 no-match headers on tile 0, then batch N of one header on an
+       empty list. Batch N waits for the store, and its first result left 22 to 25
+       cycles after its final read address.
+     - High
+     - The final read waits while more than 10 results of earlier batches have not
+       left the tile (tile output ``ent_last_ready``). The case gave 9 cycles after.
+     - Bench +test=latency
+   * - L2
+     - ``claim_pending`` falls when the last claim is accepted, so a withdraw of that
+       slot could run ahead of the queued claim and report it live.
+     - Medium
+     - A withdraw also waits for an empty claim queue and an idle read-modify-write.
+       The RTL already held this, and the condition is now explicit.
+     - Case cx_withdraw_during_scan
+   * - L3
+     - WITHDRAW names a 10-bit slot. After 1,024 more postings a late withdraw
+       removes a newer entry in the same slot.
+     - Medium
+     - Not built. A withdraw by 12-bit posting index is open in the pending list.
+     - None yet
+   * - L4
+     - E1 is refused, a claim frees a word, a later wildcard E2 is posted and taken
+       by a header that E1 should have matched.
+     - Medium
+     - Refusal is sticky per tile until software clears the tile's ERROR bit.
+     - Bench +test=full, generated cases
+   * - L5
+     - The stream readies stayed high one edge after the core reset took effect, so
+       a beat could be accepted and cleared at once.
+     - Medium
+     - The readies and ``m_res_tvalid`` fall at the edge at which the core reset
+       takes effect.
+     - Bench +test=reset (monitor in every run)
+   * - L6
+     - A slow but never held result stream lets withdraws run without limit while a
+       batch waits for its results, which can move postings past a horizon's window.
+     - Low
+     - Not built. Open in the pending list.
+     - None yet
+   * - L7
+     - A phase setting written during shift crosses bit by bit and can make two tiles
+       shift on one phase for a cycle.
+     - Low
+     - The phase logic takes a new setting only while the scan enable is low.
+     - Bench +test=shift
+   * - L8
+     - The budgets were stale after the result store (cells, utilization, chain
+       length).
+     - Low
+     - The specification restates them, and the L core is sized from the placed area.
+     - Tile floorplan check in CI
+   * - L9
+     - The interface and the specification disagreed on when the head moves.
+     - Low
+     - The interface now says that the head never passes the posting count.
+     - Bench +test=full
+
+4 Status
 ========
 
 The twelve bench runs pass on the RTL at commit a1083b7 in the sign-off bench
@@ -183,5 +259,5 @@ yet, so rows R7 to R13 and cases 4 to 6 stay open until they pass on the frozen
 design.
 
 The result store of the tile and the tile port ``claim_pending`` came after the
-second review, from the sustained run and from the protocol models. They have not
-been through a review of their own.
+second review, from the sustained run and from the protocol models, and were
+reviewed with the other later changes in section 3.

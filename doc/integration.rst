@@ -112,4 +112,4 @@ The stream and AXI4-Lite pins sit at one end of the central spine, and the TAP a
 scan pins at the other. They are on M4 and M6, with M7 on the long edges where the
 short edges lack room. The block routes signals on M1 to M7 and uses M8 and M9 for
 power, so chip-level routes must go around it. The die is planned at about
-440 x 330 um, and the top's floorplan script sets the final figure.
+452 x 340 um, and the top's floorplan script sets the final figure.

@@ -195,7 +195,7 @@ handshake order of their headers. The order of results across tiles is free
 Slots are taken in posting order and form a ring from the head word to the
 tail. A claimed or withdrawn slot becomes a hole, and holes inside the ring are
 not reused. The head moves by whole words, only past a word whose four slots are
-all holes, and never into the word that the next posting will use. The free
+all holes, and never past the posting count. The free
 slots of tile t are::
 
     TILE_FREE[t] = 1024 - ((posting_count[t] - head_position[t]) mod 4096)

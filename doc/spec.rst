@@ -423,16 +423,17 @@ Item                               Derivation
 =================================  ======================================================
 Cells at first synthesis           26,960 cells at B = 24, 4,768 um2 after scan flop
                                    swap and tap cells
-Result store                       1,332 flops, about 10% more, about 5,245 um2
-Core at 52% utilization            5,245 / 0.52 = 10,087 um2, taken as a 10,000 um2 L,
-                                   52% at placement
+Result store                       1,332 flops, 71.3% of the first 7,649 um2 core after
+                                   placement (5,454 um2)
+Core at 52% utilization            5,454 / 0.52 = 10,488 um2, taken as a 10,500 um2 L
+                                   (10,427 um2 of rows), 52.6% at placement
 Bank ``fakeram7_256x256``          33.25 x 84 um, pins on its west long edge (M4)
-Notch                              46 x 100 um, the bank upright with a 12.75 um routing
+Notch                              48 x 100 um, the bank upright with a 14.75 um routing
                                    gap to the side arm and 16 um to spare in height
-Bounding box                       10,000 + 4,600 = 14,600 um2, 100 x 146 um
-Notch share of the box             4,600 / 14,600 = 31.5%
+Bounding box                       10,500 + 4,800 = 15,300 um2, 102 x 150 um
+Notch share of the box             4,800 / 15,300 = 31.4%
 Side arm                           54 x 100 um = 5,400 um2, beside the notch
-Upper arm                          100 x 46 um = 4,600 um2, over the notch
+Upper arm                          102 x 50 um = 5,100 um2, over the notch
 =================================  ======================================================
 
 ASAP7 allows only R0, MX, MY and R180 for the bank, so it cannot be turned by 90
@@ -454,8 +455,8 @@ notch free on every layer. No top cell other than the bank is placed in the notc
 The top is a rectangle with the tiles in two rows of four along a central spine.
 Tiles 0 to 3 form the upper row (R0) and tiles 4 to 7 the mirrored lower row (MX).
 The channels between tiles are planned at 10 um (at most 12 um) and the spine at
-24 um. The die comes to 4 x 100 + 3 x 10 = 430 um by 2 x 146 + 24 = 316 um before
-the edge margins, about 440 x 330 um with them. These die and channel figures are
+24 um. The die comes to 4 x 102 + 3 x 10 = 438 um by 2 x 150 + 24 = 324 um before
+the edge margins, about 452 x 340 um with them. These die and channel figures are
 planned, and the top's floorplan script derives the final ones.
 
 The spine holds the eight bank controllers, each next to its bank, the ingress
