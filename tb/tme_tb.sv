@@ -1672,19 +1672,19 @@ module tme_tb;
     end
   endfunction
 
-  task automatic miss_burst(input int count, output logic [31:0] first);
+  task automatic miss_burst(input int tile, input int count, output logic [31:0] first);
     first = next_seq + 1;
-    for (int k = 0; k < count; k++) push_header(miss_key(0), take_seq(), 0);
+    for (int k = 0; k < count; k++) push_header(miss_key(tile), take_seq(), 0);
     wait_result_of(first + 32'(count - 1), 4000);
     wait_cycles(60);
     split_batches(first, count);
   endtask
 
-  // A burst of no-match headers on tile 0's empty list settles into full
+  // A burst of no-match headers on an empty list settles into full
   // batches. The trial burst ends one header after the first full batch of
   // the calibration burst, so its last batch holds that one header, which is
   // scanned while the full batch drains from the store.
-  task automatic drain_case(input int batch, output int value);
+  task automatic drain_case(input int tile, input int batch, output int value);
     logic [31:0] first;
     logic [31:0] seq_lone;
     logic [31:0] seq_hold;
@@ -1695,7 +1695,7 @@ module tme_tb;
     string       sizes;
 
     value = 0;
-    miss_burst(8 * batch, first);
+    miss_burst(tile, 8 * batch, first);
     prefix = -1;
     length = 0;
     foreach (batch_sizes[i]) begin
@@ -1708,10 +1708,10 @@ module tme_tb;
     end
 
     length = prefix + batch + 1;
-    miss_burst(length, first);
+    miss_burst(tile, length, first);
     sizes = "";
     foreach (batch_sizes[i]) sizes = {sizes, $sformatf(" %0d", batch_sizes[i])};
-    note($sformatf("burst of %0d headers on an empty list, batches of%s", length, sizes));
+    note($sformatf("tile %0d: burst of %0d headers on an empty list, batches of%s", tile, length, sizes));
     if (batch_sizes.size() < 2 || batch_sizes[$] != 1 || batch_sizes[$ - 1] != batch) begin
       fail($sformatf("burst of %0d headers did not end in a batch of %0d and a batch of one", length, batch));
       return;
@@ -1727,8 +1727,8 @@ module tme_tb;
     read_after_store  = result_cycle_by_seq[seq_hold] - STORE_TO_PORT + 1;
     if (read_after_store > read_after_header) read_after_header = read_after_store;
     value = int'(result_cycle_by_seq[seq_lone] - read_after_header);
-    note($sformatf("one header behind a full batch on an empty list: result %0d cycles after the header, %0d after result %0d of the batch, latency bound %0d",
-                   result_cycle_by_seq[seq_lone] - header_cycle_by_seq[seq_lone],
+    note($sformatf("tile %0d: one header behind a full batch on an empty list: result %0d cycles after the header, %0d after result %0d of the batch, latency bound %0d",
+                   tile, result_cycle_by_seq[seq_lone] - header_cycle_by_seq[seq_lone],
                    result_cycle_by_seq[seq_lone] - result_cycle_by_seq[seq_hold], batch - STORE_HOLD, value));
   endtask
 
@@ -1801,9 +1801,12 @@ module tme_tb;
       else if (value > latency_worst) latency_worst = value;
     end
 
-    // one header behind a draining store
-    drain_case(batch, value);
-    if (value > latency_worst) latency_worst = value;
+    // one header behind a draining store, in every tile
+    fresh_lists();
+    for (int t = 0; t < TILES; t++) begin
+      drain_case(t, batch, value);
+      if (value > latency_worst) latency_worst = value;
+    end
 
     $display("FIGURE first_result_cycles %0d", latency_worst);
     if (latency_worst > 22) fail($sformatf("first result %0d cycles after the final read address, above 22", latency_worst));
