@@ -23,3 +23,4 @@ The records:
 - Tile core sized from the placed area (tile_floorplan_size.rst)
 - First top placement and the RTL timing fixes (top_place_first.rst)
 - Mutants on the first passing bench (mutants_first.rst)
+- Tile clock tree and global route on the resized L (tile_cts_grt.rst)

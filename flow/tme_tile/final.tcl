@@ -13,7 +13,15 @@ read_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : $route
 # Filler
 # ----------------------------------------------------------------------------
 
-filler_placement $kit_fillers
+# Rows hold RVT and LVT cells, and the placer fills each implant with
+# fillers of its own flavour.
+set fillers {}
+foreach vt $kit_vts {
+    foreach cell $kit_fillers {
+        lappend fillers [regsub {_[A-Z]+$} $cell _$vt]
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
