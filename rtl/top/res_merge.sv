@@ -26,7 +26,9 @@ module res_merge
 
   logic [TILES-1:0]       mask;
   logic [TILES-1:0]       upper;
-  logic [TILES-1:0]       candidates;
+  logic                   upper_found;
+  logic [TILES-1:0]       upper_grant;
+  logic [TILES-1:0]       valid_grant;
   logic [TILES-1:0]       grant;
   logic [TILES-1:0]       above;
   logic [TILES-1:0]       held_grant;
@@ -34,8 +36,9 @@ module res_merge
   logic [2:0]             winner;
   logic [2:0]             selected;
   logic                   load;
-  logic [2:0]             buffer_bound;
   logic                   room;
+  logic                   room_now;
+  logic                   room_after_load;
   logic                   buffer_open;
   logic [63:0]            beat;
   logic [2:0]             buffer_count;
@@ -51,19 +54,28 @@ module res_merge
   //
   // The round robin is kept as a mask of the tiles after the last winner.
   // The lowest request inside the mask wins, else the lowest request of all,
-  // so the late tile valids pass no rotation or adder.
-  assign found      = |res_valid;
-  assign upper      = res_valid & mask;
-  assign candidates = (upper != '0) ? upper : res_valid;
+  // so the late tile valids pass no rotation or adder. Both picks, and the
+  // mask each would leave, are formed side by side, and whether the mask
+  // holds a request selects between them, so a tile valid passes one
+  // priority pick and one select on its way to mask, grant and ready.
+  assign found       = |res_valid;
+  assign upper       = res_valid & mask;
+  assign upper_found = |upper;
 
   always_comb begin
-    grant = '0;
+    upper_grant = '0;
+    valid_grant = '0;
     for (int i = TILES - 1; i >= 0; i--) begin
-      if (candidates[i]) begin
-        grant = TILES'(1) << i;
+      if (upper[i]) begin
+        upper_grant = TILES'(1) << i;
+      end
+      if (res_valid[i]) begin
+        valid_grant = TILES'(1) << i;
       end
     end
   end
+
+  assign grant = upper_found ? upper_grant : valid_grant;
 
   always_comb begin
     winner = 3'd0;
@@ -74,20 +86,25 @@ module res_merge
     end
   end
 
+  // A tile lies above the winner when a request of the picked set lies
+  // below it.
   for (genvar i = 0; i < TILES; i++) begin : g_above
     if (i == 0) begin : g_first
       assign above[i] = 1'b0;
     end else begin : g_rest
-      assign above[i] = |grant[i-1:0];
+      assign above[i] = upper_found ? |upper[i-1:0] : |res_valid[i-1:0];
     end
   end
 
   // The buffer must have room for a beat in the next cycle. Its bound leaves
   // out the beat that leaves in this cycle, so the late m_res_tready reaches
   // neither ready nor the arbiter, and four entries keep one beat a cycle.
-  assign load         = |(res_valid & res_ready);
-  assign buffer_bound = buffer_count + 3'(load);
-  assign room         = buffer_bound < 3'd4;
+  // Both bounds come from the count register, and the late load only
+  // selects between them.
+  assign load            = |(res_valid & res_ready);
+  assign room_now        = buffer_count < 3'd4;
+  assign room_after_load = (buffer_count + 3'd1) < 3'd4;
+  assign room            = load ? room_after_load : room_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
