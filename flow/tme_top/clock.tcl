@@ -4,6 +4,7 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
+source flow/tme_top/repair.tcl
 read_db $build_dir/place/tme_top.odb
 read_sdc constraints/tme_top/flow.sdc
 set_parasitic_estimates
@@ -113,7 +114,7 @@ detailed_placement
 # domain's, is buffered again toward it, and the gates' enables toward their
 # leaf copies.
 estimate_parasitics -placement
-repair_design
+repair_design_free
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -477,6 +478,25 @@ delay_clock_pins $goals
 detailed_placement
 estimate_parasitics -placement
 
+# The tile goals above leave each pin anywhere from 10 ps ahead of the goal
+# to as late as its own path, and in run 15b tiles 0, 1, 4 and 5 saw the edge
+# 34 to 38 ps before tiles 2, 3 and 7. The skew between phase groups is the
+# skew between their tile pins, and groups 3 to 0 ended 697.5 ps apart at SS
+# against 700. Each pin is therefore brought to the latest tile pin, within
+# about half a delay buffer's step, so that no pin overshoots it by more.
+set latest_tile 0.0
+foreach index {0 1 2 3 4 5 6 7} {
+    set latest_tile [expr {max($latest_tile, [mean_arrival [list u_tile$index/clk]])}]
+}
+set tile_goals {}
+foreach index {0 1 2 3 4 5 6 7} {
+    dict set tile_goals "u_clk_ctrl.g_tile_gate\\\[$index\\\].u_gate/CLK" [list [list u_tile$index/clk] $latest_tile 18.0]
+}
+puts [format "clock: tile pins brought to the latest, %.1f ps at SS" $latest_tile]
+delay_clock_pins $tile_goals
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Root domain
 # ----------------------------------------------------------------------------
@@ -670,6 +690,71 @@ foreach gate {u_clk_ctrl.u_top_gate u_clk_ctrl.u_axil_gate} {
 }
 puts "clock: [dict size $leaf_goals] leaves more than 20 ps ahead of [format %.1f $target] ps"
 delay_clock_pins $leaf_goals
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+
+# The builder's clusters are at most $cluster_diameter um across, but a leaf
+# can still collect far flops: in run 15b clknet_leaf_214_top_clk_regs drove
+# 12 flops over 130 um, and three of them saw 78.2 ps of clock-pin slew at TT
+# against 60 in sign-off. The flops of a leaf wider than 60 um are cut by
+# location into groups of at most 30 um. The group nearest the leaf's driver
+# stays on it, and every other group gets a copy of the driver at its centre,
+# driven from the driver's own input net, so that its flops keep the leaf's
+# depth. A leaf whose driver hangs on a clock gate is left: a trial on run
+# 15b's placement that cut all 37 leaves wider than 30 um, those below unit
+# gates among them, gave a worst hold of -185.7 ps before repair against
+# -94.3 ps, and its worst hold path ran through a unit gate's copy that now
+# drove more buffers.
+set leaf_copies 0
+foreach gate {u_clk_ctrl.u_top_gate u_clk_ctrl.u_axil_gate} {
+    foreach net [leaf_nets [[[$block findInst $gate] findITerm GCLK] getNet]] {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set feeder [clock_driver [[$driver findITerm A] getNet]]
+        if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength [split_by_span $sinks [expr {60 * $dbu}]]] < 2} continue
+        set groups [split_by_span $sinks [expr {30 * $dbu}]]
+        lassign [$driver getLocation] driver_x driver_y
+        set nearest 0
+        set best 1e18
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [centroid [lindex $groups $i]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        set input [[$driver findITerm A] getNet]
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            if {$i == $nearest} continue
+            set group [lindex $groups $i]
+            lassign [centroid $group] x y
+            set name clock_leaf_copy_$leaf_copies
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $output
+            foreach sink $group { [lindex $sink 0] connect $output }
+            $copy setLocation [expr {round($x)}] [expr {round($y)}]
+            $copy setPlacementStatus PLACED
+            incr leaf_copies
+        }
+        puts "clock: [$net getName] cut into [llength $groups] groups of flops"
+    }
+}
+puts "clock: $leaf_copies copies of leaf drivers for far flops"
 detailed_placement
 estimate_parasitics -placement
 

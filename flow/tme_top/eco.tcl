@@ -4,6 +4,7 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
+source flow/tme_top/repair.tcl
 read_db $build_dir/route/tme_top.odb
 set_parasitic_estimates
 dont_use_cells
@@ -72,7 +73,7 @@ global_route -start_incremental -allow_congestion
 # capped at 10% of the cells; a round that reaches the cap keeps what it
 # inserted (RSZ-0060). At 5%, run 14 stopped with 3,958 buffers and -36.3 ps
 # left at the banks' write data.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -repair_tns 0
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
     puts "eco: hold repair stopped: $message"
