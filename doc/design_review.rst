@@ -304,6 +304,24 @@ each have a failing case.
      - Assertion claim_covered in every bench run. Pipeline model (HOLD_TAKES_ACK
        set false gives a withdraw that reports a matched entry live). Sign-off
        bench, coverage and mutants. Clock tree timing of the next top run
+   * - L14
+     - Top run 15b (RTL of commit 3a10b67), sign-off run ``tme_top_second``: setup
+       -81.9 ps at SS in func and capture from ``u_tile3/res_valid`` to
+       ``u_res_merge.mask[6]``, 180 endpoints. The path passes the room bound's
+       three-bit adder (``buffer_count + load``) and the arbiter's priority pick
+       over the selected request set, eleven levels after the tile's output
+       buffers.
+     - High
+     - Changed under the RTL freeze rule for this setup failure, with the same
+       function. The pick inside the mask and the pick of all requests are formed
+       side by side, with the mask that each leaves, and whether the mask holds a
+       request selects between them. ``room`` selects between two bounds taken
+       from the count register by ``load``. The changed module is proven
+       equivalent to the frozen one by yosys (equiv_make, equiv_simple,
+       equiv_induct: 869 of 869 cells); with one bound changed the proof fails.
+     - Sign-off bench (17 of 17, first result 22 cycles, 630.2 headers per
+       kcycle), coverage and mutants (29 of 30; the survivor is the register
+       clock switch's mutant that acts only in shift). Timing of the next top run
 
 4 Status
 ========

@@ -28,7 +28,9 @@ The RTL is frozen at commit 3ecfa97. A later RTL change needs a reason from a
 report, a review or a failing test, and the tile's whole sign-off run is repeated
 on the sources it changes. Since the freeze, the bank controller takes the tile's
 claim_pending through a register before the withdraw decision (review row L13,
-from the clock tree report of top run 14).
+from the clock tree report of top run 14), and the result merge forms its two
+priority picks and its room bound side by side with the same function (review
+row L14, from the sign-off report of top run 15b, commit 48452d1).
 
 
 1 Function

@@ -22,8 +22,9 @@ runs/tme_tile_routed.png.
 ends in SIGNOFF PASS on the final sources (`tme_tile_eighth`, sources of
 239f945, 27 checks, the outline goal met) with the GDS of commit bde4e50
 (the second pass of cc7149f with the strap stage, runs/tile_second_pass.rst).
-The RTL was frozen at 3ecfa97, and one change followed under the freeze rule
-(2e6652e, review row L13).
+The RTL was frozen at 3ecfa97, and two changes followed under the freeze rule
+(2e6652e, review row L13; 48452d1, review row L14, the result merge's
+arbitration rewritten with the same function).
 
 The top's current layout is run 15b (runs/top_run15.rst): the frozen RTL with
 the clock tree whose bank branch fans out through half and column buffers, the
