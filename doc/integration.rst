@@ -199,20 +199,20 @@ workloads. It is budgeted as 0.4% in the tile and 2.0% in the top at the measure
 power, since the drops of the two levels add. The two workloads are the
 testbench's sustained run, with every tile on full batches and every bank read
 each cycle, and scan shift with random data on every chain. Each bank counts as
-8 mW in both. The drops measured on run 12's final layout (``make check-ir``,
-commit 346f447) are listed below, at 1.25 times each workload's power.
+8 mW in both. The drops measured on run 15b's final layout (``make check-ir``,
+commit d1516c8) are listed below, at 1.25 times each workload's power.
 
 =================  ==========  ==========
 Workload           VDD         VSS
 =================  ==========  ==========
-Full load          1.151%      1.217%
-Scan shift         1.351%      1.153%
+Full load          1.178%      1.208%
+Scan shift         1.364%      1.174%
 =================  ==========  ==========
 
 Each figure is the larger of the top's worst drop and the top's drop at a tile
 plus the tile's own. Both activities come from simulations of the final netlists
-(runs/ir_workloads.rst). The full-load run reads each bank in 88.2 to 88.3% of
-its cycles rather than every cycle, and the bank's power view is typical only,
+(runs/ir_workloads.rst). The full-load run reads each bank in 1,604 to 1,612 of
+its 1,828 steady cycles (88%) rather than every cycle, and the bank's power view is typical only,
 so the figures are estimates.
 
 

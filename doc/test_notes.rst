@@ -274,7 +274,7 @@ tiles' lockup latches to their latest flops. The miss is open. Run 12 gave
 
 In shift the chain data toggles every comparator input, so shift power can be as
 high as full load. Scan shift with random data on every chain is one of the two
-static IR-drop workloads. On run 12's final layout (``make check-ir``, commit
-346f447) it gave 1.351% on VDD and 1.153% on VSS at 1.25 times its power, against
-3%, with activity from a simulation of 512 shifts of random data on the final
-netlists at the reset phases.
+static IR-drop workloads. On run 15b's final layout (``make check-ir``, commit
+d1516c8) it gave 1.364% on VDD and 1.174% on VSS at 1.25 times its power, against
+3%, with activity from a simulation of random data on every chain of the final
+netlists at the reset phases (2,743 shifts, the method of runs/ir_workloads.rst).
