@@ -555,6 +555,18 @@ A pin slew above about 100 ps adds 15 to 20 ps to the tile's own latency, which 
 why each pin is driven by a buffer just outside it. The margin at SS rests on the
 pins of tiles 2 and 3, and every 10 ps of lag between them costs 10 ps of stagger.
 
+Since the sum of the four leads between adjacent groups is at most zero, the
+separation is largest when the eight tile pins see the edge together. After the
+groups are balanced, every tile pin is therefore brought to the latest tile pin,
+within about half a delay buffer's step (18 ps). In run 15b, without that step,
+tiles 0 and 4 led tiles 3 and 7 by 37.6 ps at SS; in run 16, with it, the worst
+lead between adjacent groups was 23.9 ps at SS and 17.5 ps at FF after the tree.
+
+A leaf buffer of the top group or the register domain whose flops spread over
+more than 60 um is copied for each group of its flops beyond 30 um, and each copy
+is driven from the leaf buffer's own input, so the flops keep their depth. In run
+15b one leaf drove 12 flops over 130 um at 78.2 ps of clock-pin slew at TT.
+
 
 5 Resets
 ========

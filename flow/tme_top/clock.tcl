@@ -704,7 +704,9 @@ estimate_parasitics -placement
 # location into groups of at most 30 um. The group nearest the leaf's driver
 # stays on it, and every other group gets a copy of the driver at its centre,
 # driven from the driver's own input net, so that its flops keep the leaf's
-# depth. A leaf whose driver hangs on a clock gate is left: a trial on run
+# depth. The copy's net takes a name of its own, since a Verilog netlist
+# cannot hold a net and a cell of one name (run 16's final netlist stopped
+# every yosys reader). A leaf whose driver hangs on a clock gate is left: a trial on run
 # 15b's placement that cut all 37 leaves wider than 30 um, those below unit
 # gates among them, gave a worst hold of -185.7 ps before repair against
 # -94.3 ps, and its worst hold path ran through a unit gate's copy that now
@@ -742,7 +744,7 @@ foreach gate {u_clk_ctrl.u_top_gate u_clk_ctrl.u_axil_gate} {
             lassign [centroid $group] x y
             set name clock_leaf_copy_$leaf_copies
             set copy [odb::dbInst_create $block [$driver getMaster] $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_clock]
             $output setSigType CLOCK
             [$copy findITerm A] connect $input
             [$copy findITerm Y] connect $output
