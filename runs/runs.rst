@@ -56,6 +56,13 @@ top, run 15b     d5b4752  global route   -135.5    -50,627   -3.9 FF    0       
 top, run 15b     8218fa8  routed         -132.6    -35,533   -3.7 FF    -         0    five passes
 top, run 15b     8b34105  final          -81.9     -3,484    +1.0 FF    -         1    62,715 cells
 top, run 15b     8b34105  sign-off       -221.0    -         +4.0       -         1    20 checks pass
+tile, ninth      839a921  sign-off       0.0       0         +5.0 FF    -         0    28 checks pass
+top, run 16      e65baf2  placement      +1.5      0         -          -         -    53,753 cells
+top, run 16      e65baf2  clock tree     -135.7    -4,816    +9.5 FF    -         -    62,919 cells
+top, run 16      e65baf2  global route   -185.0    -24,519   -3.8 FF    0         -    63,184 cells
+top, run 16      e65baf2  routed         -127.9    -15,559   -5.6 FF    -         0    ten passes
+top, run 16      e65baf2  final          -120.4    -4,652    +3.7 FF    -         0    63,750 cells
+top, run 16      5a27883  sign-off       -120.4    -         +3.7       -         0    24 checks pass
 ===============  =======  =============  ========  ========  =========  ========  ===  ============
 
 (a) Setup before repair on placement run 6; hold repair stopped at its buffer

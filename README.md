@@ -11,33 +11,35 @@ The top (`tme_top`) holds the tiles, the banks, the stream and AXI4-Lite
 interfaces, an IEEE 1149.1 TAP with IEEE 1687 style test data registers, and the
 clock and reset logic.
 
-![Routed top of run 15b, 452 x 368 um, the eight tiles drawn as their outlines](runs/tme_top_routed_run15b.png)
+![Routed top of run 16, 452 x 368 um, the eight tiles drawn as their outlines](runs/tme_top_routed_run16.png)
 
-The picture is the routed top of run 15b (flow of commit 8b34105, RTL of
-2e6652e): eight tiles in two rows, each bank in its tile's notch, and the
+The picture is the routed top of run 16 (flow of commit e65baf2, RTL of
+48452d1): eight tiles in two rows, each bank in its tile's notch, and the
 spine between the rows with the top's own logic. The routed tile is in
 runs/tme_tile_routed.png.
 
 **The tile is signed off; the top is not.** The tile's whole `signoff run`
-ends in SIGNOFF PASS on the final sources (`tme_tile_eighth`, sources of
-239f945, 27 checks, the outline goal met) with the GDS of commit bde4e50
+ends in SIGNOFF PASS on the final sources (`tme_tile_ninth`, sources of
+839a921, 28 checks with the record check, the outline goal met; before it
+`tme_tile_eighth` at 239f945) with the GDS of commit bde4e50
 (the second pass of cc7149f with the strap stage, runs/tile_second_pass.rst).
 The RTL was frozen at 3ecfa97, and two changes followed under the freeze rule
 (2e6652e, review row L13; 48452d1, review row L14, the result merge's
 arbitration rewritten with the same function).
 
-The top's current layout is run 15b (runs/top_run15.rst): the frozen RTL with
-the clock tree whose bank branch fans out through half and column buffers, the
-grid with single-cut rail stacks, and the ECO stage that routes every net
-again after its repair. Its detailed route converged to zero violations in
-five passes, and the route after the ECO left one M6 short at tile 1's
-`ent_scan_top[10]` pin. Its whole sign-off run `tme_top_second` passes 20
-checks, among them drc, lvs, gatesim, ir, equiv, crossings, corners and
-levels, and leaves open setup (-81.9 ps at SS from the tiles' result outputs
-into the result merge, -221.0 ps in shift at the tile enable registers),
-clock-pin slew at 3 pins, data slew at 3 pins and the one short; hold is met
-in every mode and corner. Each open item stands in `signoff/pending` with its
-figure.
+The top's current layout is run 16 (runs/top_run16.rst): the RTL of 48452d1,
+a shift-mode setup repair after placement, design repair that sees the
+held scan_mode and scan_en nets, a tree that brings the tile pins level and
+copies wide leaves, and the ECO stage that routes every net again after its
+repair, with zero violations. Its whole sign-off run `tme_top_third` (on the
+sources of 5a27883) passes 24 checks, among them drc, lvs, gatesim, ir,
+equiv, crossings, corners and levels; routing, clocks and electrical failed
+only on their pending rows, now removed. It leaves open setup at SS in func
+and capture (-120.4 ps from the tiles' result outputs into the result merge,
+189 endpoints, and -8.8 ps at one result output port); shift setup (+4.8 ps)
+and hold (+3.7 ps) are met in every mode and corner. The best setup figure of
+this class is run 15b's -81.9 ps (`tme_top_second`, runs/top_run15.rst).
+Each open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -45,39 +47,39 @@ The table gives each target of the specification beside the measured figure, wit
 the run and commit that gave it. RTL figures come from the sign-off bench
 (`signoff run signoff/tme_top.toml --only bench`). Layout figures are at the SS
 corner with 5% derate and 27 ps uncertainty. Tile sign-off figures come from
-the whole runs `tme_tile_fourth` and `tme_tile_eighth` on the GDS of commit
-bde4e50 (the second pass of cc7149f with the strap stage); the top's sign-off
-figures come from `tme_top_second` on run 15b (commit 8b34105).
+the whole runs `tme_tile_fourth`, `tme_tile_eighth` and `tme_tile_ninth` on the
+GDS of commit bde4e50 (the second pass of cc7149f with the strap stage); the
+top's sign-off figures come from `tme_top_third` on run 16 (commit 5a27883).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 888.889 ps | 888.889 ps in every run | all |
 | Headers per batch | 24 (16 to 28) | 24 | bench, 2f8e18d |
-| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | bench +test=workload, 2e6652e |
-| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency, 2e6652e |
+| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | bench +test=workload in tme_top_third, 48452d1 |
+| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency in tme_top_third, 48452d1 |
 | Tile cells | about 26,000 | 29,817 after synthesis, 36,577 routed | tile, second, cc7149f |
-| Top cells of its own | about 16,000 (estimate) | logic_cells 47,058 in the size check (passes); 53,765 placed, 61,936 after the tree with 6,092 hold buffers and 62,715 final | size check at 2e6652e; top run 15b, 8b34105 |
+| Top cells of its own | about 16,000 (estimate) | logic_cells 47,060 in the size check (passes; 47,058 at 2e6652e); 53,753 placed, 62,919 after the tree with 6,946 hold buffers and 63,750 final | size check in tme_top_third, 48452d1; top run 16, e65baf2 |
 | Tile utilization | 52% | 52.8% at placement, 60.9% routed | tile, second, cc7149f |
 | Tile setup at SS | met | met (0 ps on lockup latches, +16.9 ps on flops in the flow) | tile sign-off, bde4e50 |
 | Tile hold at SS and FF | met | +21.3 ps SS, +15.0 ps TT, +5.0 ps FF | tile sign-off, bde4e50 |
 | Tile clock-pin slew at TT | at most 60 ps | 44.9 ps; port register skew 43.5 ps at SS (at most 44.4) | tile sign-off, bde4e50 |
 | Tile static IR, 0.4% share | at most 0.4% | 0.224% VDD, 0.207% VSS | tile sign-off, bde4e50 |
 | Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | tile sign-off, bde4e50 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the outline goal, on the final sources | tme_tile_eighth, 239f945 (GDS of bde4e50) |
-| Top setup at SS | within about -44 ps at placement | -9.2 ps at placement | top run 15, 239f945 |
-| Top setup after the clock tree | met | -117.4 ps from a tile's result outputs into the result merge (TNS -19.5 ns), of which about 105 ps is the 5% derate on the clock paths that the tiles and the top do not share | top run 15b, d5b4752 |
-| Top hold after the clock tree | met | +19.0 ps SS, +9.2 ps FF with 6,092 hold buffers (run 14: 9,167) | top run 15b, d5b4752 |
-| Top global route | no overflow | 0 (run 12: 2,770) | top runs 13 to 15b |
-| Top detailed route | no violation | 0 after five search passes in 45 minutes; after the ECO stage's route, 1 M6 short at tile 1's ent_scan_top[10] pin | top run 15b, 8218fa8 (route) and 8b34105 (ECO) |
-| Top timing on the final layout | met in every mode and corner | setup -81.9 ps SS in func and capture (the result merge, 180 endpoints), output setup -9.3 ps at m_res_tdata, shift setup -221.0 ps at the tile enable registers; hold met in every mode and corner (+4.0 ps); run 12: setup -177.6 ps, shift hold -1,037.9 ps | tme_top_second, 8b34105 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (drc, lvs and gatesim among them); slack, clocks, electrical and routing open, macros a tool: row; the four checks that failed on pending rows alone pass once the rows are removed | tme_top_second, 8b34105 |
-| SLVT share | at most 25% per level | 0% in the tile, 0% of the 62,715 cells of the top | make check-floor-figures on run 15b's final layout, c3ece22 |
-| Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in the tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) | make check-chains-tile on the final tile of cc7149f; make check-chains-top on run 15b's final netlist, c3ece22 |
-| Shift simulation | every chain | tile passes on its final netlist of cc7149f (16 chains, 638 shifts); the top passes on run 15b's final netlists at the phase settings 0,1,2,3 and 1,2,3,0 (36 chains, 2,311 and 2,312 shifts) | make shift-sim-tile; make shift-sim-top on run 15b, c3ece22 |
-| Coverage | 90% lines and branches | tile 100%, top 99.7% lines and 99.7% branches | tile CI, 27c5965; top bench run at 2e6652e |
-| Mutants | 85% of 30, 70% of 20 | top 29 of 30, 20 of 20 (the clock-switch survivor); tile 30 of 30, 20 of 20 | top bench run at 2e6652e; tile bench run at 4a3ca37 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal, on the final sources | tme_tile_ninth, 839a921 (GDS of bde4e50) |
+| Top setup at SS | within about -44 ps at placement | +1.5 ps at placement (run 15: -9.2 ps); in shift +102.6 ps after the shift session, which has a 100 ps margin | top run 16, e65baf2 |
+| Top setup after the clock tree | met | -135.7 ps from tile 7's result outputs into the result merge (TNS -4.8 ns; run 15b -117.4 ps, TNS -19.5 ns), of which about 105 ps is the 5% derate on the clock paths that the tiles and the top do not share | top run 16, e65baf2 |
+| Top hold after the clock tree | met | +17.4 ps SS, +9.5 ps FF with 6,946 hold buffers (run 15b: 6,092) | top run 16, e65baf2 |
+| Top global route | no overflow | 0 (run 12: 2,770) | top runs 13 to 16 |
+| Top detailed route | no violation | 0 after ten search passes in 58 minutes, and 0 after the ECO stage's route of every net (ten passes, 60 minutes) | top run 16, e65baf2 |
+| Top timing on the final layout | met in every mode and corner | setup -120.4 ps SS in func and capture (the result merge, 189 endpoints; run 15b -81.9 ps), output setup -8.8 ps at m_res_tdata[3]; shift setup +4.8 ps and hold +3.7 ps, met in every mode and corner; clock-pin slew 51.3 ps at TT, port register skew 43.3 ps at SS | tme_top_third, 5a27883 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, gatesim, ir among them); slack open, macros a tool: row; routing, clocks and electrical failed only on their pending rows, which are removed | tme_top_third, 5a27883 |
+| SLVT share | at most 25% per level | 0% in the tile, 0% of the 63,750 cells of the top | make check-floor-figures on run 16's final layout, e65baf2 |
+| Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in the tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) | make check-chains-tile on the final tile of cc7149f; make check-chains-top on run 16's final netlist, e65baf2 |
+| Shift simulation | every chain | tile passes on its final netlist of cc7149f (16 chains, 638 shifts); the top passes on run 16's final netlists at the phase settings 0,1,2,3 and 1,2,3,0 (36 chains, 2,311 and 2,312 shifts) | make shift-sim-tile; make shift-sim-top on run 16, e65baf2 |
+| Coverage | 90% lines and branches | tile 100%, top 99.7% lines and 99.7% branches | tile CI, 27c5965; top in tme_top_third, 48452d1 |
+| Mutants | 85% of 30, 70% of 20 | top 29 of 30, 20 of 20 (the clock-switch survivor); tile 30 of 30, 20 of 20 | top in tme_top_third, 48452d1; tile bench run at 4a3ca37 |
 | Four-state reset | no unknown control output | passes at both levels | make reset-sim, 27c5965 |
-| Stagger | at least 700 ps | 697.5 ps at SS between phase groups 3 and 0 (729.9 to 762.0 ps for the others), 770.3 ps at FF; the phase 0 tiles' clock pins see the edge 37.6 ps before the phase 3 tiles' | make check-stagger on run 15b's final netlists, c3ece22 |
+| Stagger | at least 700 ps | 700.6 ps at SS between phase groups 3 and 0 (731.1 to 751.3 ps for the others), 777.6 ps at FF; passes with 0.6 ps of margin at SS (run 15b: 697.5 ps) | make check-stagger on run 16's final netlists, e65baf2 |
 | Static IR, both workloads | 3% at 1.25 x power | full load 1.178% VDD, 1.208% VSS; scan shift 1.364% VDD, 1.174% VSS (the larger of the top's worst and the tile's plus the top's at the tiles); activity from simulations of the final netlists, with each bank read in 88 to 88.2% of the full load's cycles | make check-ir on run 15b's final layout, d1516c8 |
 
 ## Closed and open
@@ -88,9 +90,11 @@ Closed:
   limits written as rules for software with a bench case at each boundary
 - two Murphi models of the list protocol (`make model`) and a Python reference model
   that generates the bench cases (`make cases`)
-- the RTL of every unit at full size, frozen at 3ecfa97 with one change under
-  the freeze rule (2e6652e): every clock gate's enable and every bank input
-  comes from registers, and the register clock switch resets from any start
+- the RTL of every unit at full size, frozen at 3ecfa97 with two changes
+  under the freeze rule: every clock gate's enable and every bank input comes
+  from registers, and the register clock switch resets from any start
+  (2e6652e); the result merge's picks and room bound side by side, proven
+  equivalent to the frozen module (48452d1)
 - a self-checking testbench of twelve runs, with the resets at their minimum
   lengths from random starts, alone, together and across transfers between
   the clocks; mutants and coverage above their bars; a four-state reset
@@ -107,11 +111,13 @@ Closed:
 - the top's sign-off configuration: the allowed constant outputs and unread
   inputs, one crossing entry per scheme, and the scan enables held in the
   comparison
-- on run 15b's layout, the top's drc, lvs, gatesim, ir, grid, power,
-  equiv, rtl, structure, crossings, corners, parasitics, sdc, exceptions,
-  constrained, size, placement and levels checks, hold in every mode and
-  corner, the chain check (36 chains within 0.2%) and the shift simulation
-  at both phase settings
+- on run 16's layout (`tme_top_third`), the top's drc, lvs, gatesim, ir,
+  grid, power, equiv, rtl, structure, crossings, corners, parasitics, sdc,
+  exceptions, constrained, size, placement, routing (zero violations),
+  clocks (clock-pin slew and port register skew), electrical and levels
+  checks, shift setup and hold in every mode and corner, the chain check
+  (36 chains within 0.2%), the shift simulation at both phase settings and
+  the stagger check (700.6 ps at SS)
 - `make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode
   SDCs of both levels (doc/integration.rst)
 - the project's own checks (chains, shift simulation, reset simulation,
@@ -124,30 +130,36 @@ Closed:
   sign-off check of both levels
 
 Open (each with its figure in `signoff/pending`):
-- top sign-off: `tme_top_second` on run 15b leaves slack, clocks,
-  electrical and routing open (runs/top_run15.rst, section 8)
-- top setup: the result merge's arbitration from the tiles' result outputs
-  (-81.9 ps at SS, about 105 ps of it the derate on unshared clock paths),
-  output setup at m_res_tdata (-9.3 ps) and, in shift, core_rst_n to the
-  tile enable registers of tiles 0 and 4 (-221.0 ps), which the flow does
-  not repair since it times func only
-- clock-pin slew at 3 pins of one leaf (78.2 ps at TT against 60), data slew
-  at 3 pins (up to 495.9 ps at SS against 320) and one M6 short at tile 1's
-  ent_scan_top[10] pin, all left by the ECO stage
-- own checks on the final top: stagger (697.5 ps at SS against 700) and
-  flat timing (the same setup classes as sign-off; hold passes)
+- top sign-off: `tme_top_third` on run 16 leaves slack open
+  (runs/top_run16.rst, section 9)
+- top setup in func and capture: the result merge's arbitration from the
+  tiles' result outputs (-120.4 ps at SS; run 15b -81.9 ps), with about
+  105 ps of the derate on unshared clock paths and a capture leaf 40 ps
+  ahead of the top group's mean, and output setup at m_res_tdata[3]
+  (-8.8 ps)
+- own flat timing on the final top: the same setup class (-127.9 ps); shift
+  setup and hold pass
 - the full-load IR run reads each bank in about 88% of its cycles, not
   every cycle (make check-ir passes on run 15b at 1.364% at most)
 - release 1.0 is not made, since the top is not signed off
 - the clock-switch mutant survives: it cuts the register clock only in
   shift, where the interface defines no behaviour at the ports
+- the closed classes of run 16 hold by thin margins: stagger 0.6 ps at SS,
+  port register skew 1.1 ps at SS, shift setup 4.8 ps and hold 3.7 ps at FF
+- the tree's delay routine can add a buffer to a pin that was within its
+  tolerance when a neighbouring branch moves it, which left run 16's tile pins
+  35 ps apart after the level step; the leaf step measures leaves against the
+  goal rather than the group's mean after the gate delays
+- run 16's final netlist comes from its ECO database with 24 leaf copy nets
+  renamed, since its tree stage (e65baf2) gave each copy and its net one
+  name; the tree stage of 5a27883 gives the same names directly
 - the top is far above its estimate of 16,000 cells, because the tail registers,
   empty-word maps and queues hold about 8,600 flops
 - the bank overlap item of the sign-off tool is a `tool:` row: it compares bounding
   boxes, so each bank is reported against the tile whose notch holds it, and the
   notch clearance check of `flow/tme_top/check_floorplan.tcl` stands in (tried
-  again in `tme_top_first`, in macros-only runs with signoff 1.6d and in
-  `tme_top_second`, with the same result)
+  again in `tme_top_first`, in macros-only runs with signoff 1.6d, in
+  `tme_top_second` and in `tme_top_third`, with the same result)
 - the scripted tile ECO's detailed route has not run since its first attempt
   crashed (the signed-off tile does not use it)
 - `duplicates` lists the reset-seen block in three RTL files, left as frozen
