@@ -212,7 +212,9 @@ with the sources of commit 5a27883:
         to m_res_tdata[3]; 1 of 138 endpoints miss
 
 routing, clocks and electrical failed only on their pending rows, which are
-now removed. The classes of run 15b against run 16:
+now removed. A run of the three alone without the rows (``--only
+routing,clocks,electrical``, ``tme_top_rows16``) passes all three. The
+classes of run 15b against run 16:
 
 =====================  ==============================  ==============================
 Check                  tme_top_second (run 15b)        tme_top_third (run 16)
