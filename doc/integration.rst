@@ -199,14 +199,14 @@ workloads. It is budgeted as 0.4% in the tile and 2.0% in the top at the measure
 power, since the drops of the two levels add. The two workloads are the
 testbench's sustained run, with every tile on full batches and every bank read
 each cycle, and scan shift with random data on every chain. Each bank counts as
-8 mW in both. The drops measured on run 15b's final layout (``make check-ir``,
-commit d1516c8) are listed below, at 1.25 times each workload's power.
+8 mW in both. The drops measured on run 16's final layout (``make check-ir``,
+commit e65baf2) are listed below, at 1.25 times each workload's power.
 
 =================  ==========  ==========
 Workload           VDD         VSS
 =================  ==========  ==========
-Full load          1.178%      1.208%
-Scan shift         1.364%      1.174%
+Full load          1.178%      1.340%
+Scan shift         1.381%      1.175%
 =================  ==========  ==========
 
 Each figure is the larger of the top's worst drop and the top's drop at a tile

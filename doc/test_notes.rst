@@ -254,27 +254,29 @@ loses this spread of the shift current.
 The separation of two groups is the earliest shift clock arrival at any flop or
 lockup latch of the later group, less the latest arrival at any flop of the
 earlier one. Group 3 is also held against group 0 of the next shift cycle,
-3,555.6 ps later. The separations measured on run 15b's final netlists and
-parasitics (``make check-stagger``, commit c3ece22) are listed below.
+3,555.6 ps later. The separations measured on run 16's final netlists and
+parasitics (``make check-stagger``, commit e65baf2) are listed below.
 
 =================  ==========  ==========
 Groups             SS          FF
 =================  ==========  ==========
-0 to 1             738.4 ps    798.7 ps
-1 to 2             762.0 ps    823.3 ps
-2 to 3             729.9 ps    797.0 ps
-3 to 0             697.5 ps    770.3 ps
+0 to 1             751.3 ps    802.2 ps
+1 to 2             733.8 ps    813.8 ps
+2 to 3             731.1 ps    807.6 ps
+3 to 0             700.6 ps    777.6 ps
 =================  ==========  ==========
 
-The requirement is met at FF and missed at SS by 2.5 ps between groups 3 and 0,
-because the clock pins of tiles 0 and 4 see the edge 37.6 ps before those of
-tiles 3 and 7. Each group's flops spread over 149 to 168 ps at SS, from the
-tiles' lockup latches to their latest flops. The miss is open. Run 12 gave
-677.0 ps at SS between groups 1 and 2.
+The requirement is met at both corners, at SS by 0.6 ps between groups 3 and
+0. The tree now brings the tile pins level after the groups are balanced; run
+15b, without that step, gave 697.5 ps at SS between the same groups, since
+the clock pins of tiles 0 and 4 saw the edge 37.6 ps before those of tiles 3
+and 7. Each group's flops spread over 149 to 180 ps at SS, from the tiles'
+lockup latches to their latest flops. Run 12 gave 677.0 ps at SS between
+groups 1 and 2.
 
 In shift the chain data toggles every comparator input, so shift power can be as
 high as full load. Scan shift with random data on every chain is one of the two
-static IR-drop workloads. On run 15b's final layout (``make check-ir``, commit
-d1516c8) it gave 1.364% on VDD and 1.174% on VSS at 1.25 times its power, against
+static IR-drop workloads. On run 16's final layout (``make check-ir``, commit
+e65baf2) it gave 1.381% on VDD and 1.175% on VSS at 1.25 times its power, against
 3%, with activity from a simulation of random data on every chain of the final
 netlists at the reset phases (2,743 shifts, the method of runs/ir_workloads.rst).

@@ -192,3 +192,25 @@ chains without a mismatch over 2,743 shifts.
 The top level took 189.26 mW (full load) and 230.82 mW (shift) at 1.25
 times its power. As before, every figure but the tile's own rests on the
 typical-only bank view.
+
+7. Run 16
+---------
+
+The check ran on run 16's final layout with the sources of commit e65baf2
+(``make check-ir CHECK_CPUS=14 CHECK_THREADS=1
+SCAN_BUILD=/var/cache/tme-run16/scan_ir``, in the run's own build folder),
+with the same method. The full load's steady window held 1,828 cycles, in
+which each bank was read 1,604 to 1,612 times, and the shift run compared
+all 36 chains without a mismatch over 2,743 shifts.
+
+.. code-block:: text
+
+   full_load  VDD    0.315           0.593        1.178    1.178  PASS
+   full_load  VSS    0.339           0.605        1.340    1.340  PASS
+   shift      VDD    0.385           0.995        1.095    1.381  PASS
+   shift      VSS    0.213           0.962        1.115    1.175  PASS
+   IR TOTAL PASS against 3% of the supply at 1.25 times each workload
+
+The top level took 189.23 mW (full load) and 230.99 mW (shift) at 1.25
+times its power. Every figure but the tile's own rests on the typical-only
+bank view.

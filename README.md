@@ -80,7 +80,7 @@ top's sign-off figures come from `tme_top_third` on run 16 (commit 5a27883).
 | Mutants | 85% of 30, 70% of 20 | top 29 of 30, 20 of 20 (the clock-switch survivor); tile 30 of 30, 20 of 20 | top in tme_top_third, 48452d1; tile bench run at 4a3ca37 |
 | Four-state reset | no unknown control output | passes at both levels | make reset-sim, 27c5965 |
 | Stagger | at least 700 ps | 700.6 ps at SS between phase groups 3 and 0 (731.1 to 751.3 ps for the others), 777.6 ps at FF; passes with 0.6 ps of margin at SS (run 15b: 697.5 ps) | make check-stagger on run 16's final netlists, e65baf2 |
-| Static IR, both workloads | 3% at 1.25 x power | full load 1.178% VDD, 1.208% VSS; scan shift 1.364% VDD, 1.174% VSS (the larger of the top's worst and the tile's plus the top's at the tiles); activity from simulations of the final netlists, with each bank read in 88 to 88.2% of the full load's cycles | make check-ir on run 15b's final layout, d1516c8 |
+| Static IR, both workloads | 3% at 1.25 x power | full load 1.178% VDD, 1.340% VSS; scan shift 1.381% VDD, 1.175% VSS (the larger of the top's worst and the tile's plus the top's at the tiles); activity from simulations of the final netlists, with each bank read in 1,604 to 1,612 of the full load's 1,828 steady cycles (88%) | make check-ir on run 16's final layout, e65baf2 |
 
 ## Closed and open
 
@@ -140,7 +140,7 @@ Open (each with its figure in `signoff/pending`):
 - own flat timing on the final top: the same setup class (-127.9 ps); shift
   setup and hold pass
 - the full-load IR run reads each bank in about 88% of its cycles, not
-  every cycle (make check-ir passes on run 15b at 1.364% at most)
+  every cycle (make check-ir passes on run 16 at 1.381% at most)
 - release 1.0 is not made, since the top is not signed off
 - the clock-switch mutant survives: it cuts the register clock only in
   shift, where the interface defines no behaviour at the ports
