@@ -558,9 +558,15 @@ pins of tiles 2 and 3, and every 10 ps of lag between them costs 10 ps of stagge
 Since the sum of the four leads between adjacent groups is at most zero, the
 separation is largest when the eight tile pins see the edge together. After the
 groups are balanced, every tile pin is therefore brought to the latest tile pin,
-within about half a delay buffer's step (18 ps). In run 15b, without that step,
-tiles 0 and 4 led tiles 3 and 7 by 37.6 ps at SS; in run 16, with it, the worst
-lead between adjacent groups was 23.9 ps at SS and 17.5 ps at FF after the tree.
+within half a delay buffer's step (22 ps; one buffer moved a pin by 42.8 to 43.8
+ps in run 16). A pin that starts within its tolerance gets no buffer in a later
+round, even when its neighbours' new buffers move it. In run 15b, without the
+step, tiles 0 and 4 led tiles 3 and 7 by 37.6 ps at SS. In run 16, at a tolerance
+of 18 ps, tiles 3 and 7 went from 20 ps below the latest pin to 22 ps above it,
+and the tile pins spread over 34.8 ps with 23.9 ps of lead between adjacent
+groups at SS after the tree. In run 17, at 22 ps, they spread over 24.0 ps with
+17.7 ps of lead at SS and 17.5 ps at FF, and the tree's worst setup was -88.0 ps
+against -135.7 ps.
 
 A leaf buffer of the top group or the register domain whose flops spread over
 more than 60 um is copied for each group of its flops beyond 30 um, and each copy

@@ -341,6 +341,10 @@ puts [format "clock: tile flops %.1f ps (insertion %.1f), top group %.1f ps, reg
 # until every mean is within its tolerance (15 ps unless given) of the goal.
 # A long chain placed in one round grew by more than its measured step once
 # legalized, and the root domain overshot by up to 157 ps in a trial.
+# A pin that starts within its tolerance gets no buffer in a later round: in
+# run 16, tile 6's pin started 9 ps inside its tolerance, moved out of it by
+# the load of its neighbours' new buffers, and a buffer took it 14.5 ps past
+# the goal.
 proc delay_clock_pins {goals} {
     global clock_delay_buffer
     set added {}
@@ -348,10 +352,12 @@ proc delay_clock_pins {goals} {
     set step {}
     dict for {pin goal} $goals {
         lassign $goal sinks target tolerance property
+        if {$tolerance eq ""} { set tolerance 15.0 }
         if {$property eq ""} { set property arrival_max_rise }
         dict set start $pin [mean_arrival $sinks $property]
         dict set added $pin 0
         dict set step $pin 0.0
+        if {[dict get $start $pin] >= $target - $tolerance} { dict set added $pin -1 }
     }
     for {set round 0} {$round < 5} {incr round} {
         set changed 0
@@ -359,6 +365,7 @@ proc delay_clock_pins {goals} {
             lassign $goal sinks target tolerance property
             if {$tolerance eq ""} { set tolerance 15.0 }
             if {$property eq ""} { set property arrival_max_rise }
+            if {[dict get $added $pin] < 0} continue
             set mean [mean_arrival $sinks $property]
             if {$mean >= $target - $tolerance} continue
             set count 1
@@ -378,7 +385,7 @@ proc delay_clock_pins {goals} {
         dict for {pin goal} $goals {
             lassign $goal sinks target tolerance property
             if {$property eq ""} { set property arrival_max_rise }
-            if {[dict get $added $pin]} {
+            if {[dict get $added $pin] > 0} {
                 set shown [expr {([mean_arrival $sinks $property] - [dict get $start $pin]) / [dict get $added $pin]}]
                 if {$shown > 5.0} { dict set step $pin $shown }
             }
@@ -388,7 +395,7 @@ proc delay_clock_pins {goals} {
         lassign $goal sinks target tolerance property
         if {$property eq ""} { set property arrival_max_rise }
         puts [format "clock: %2d delay buffers ahead of %s, sinks from %.1f to %.1f ps against %.1f" \
-            [dict get $added $pin] $pin [dict get $start $pin] [mean_arrival $sinks $property] $target]
+            [expr {max(0, [dict get $added $pin])}] $pin [dict get $start $pin] [mean_arrival $sinks $property] $target]
     }
 }
 
@@ -484,13 +491,17 @@ estimate_parasitics -placement
 # skew between their tile pins, and groups 3 to 0 ended 697.5 ps apart at SS
 # against 700. Each pin is therefore brought to the latest tile pin, within
 # about half a delay buffer's step, so that no pin overshoots it by more.
+# One buffer moved a tile pin by 42.8 and 43.8 ps in run 16, where a
+# tolerance of 18 ps sent tiles 3 and 7 from 20 ps below the latest pin to
+# 22 ps above it; they then launched the worst paths into the result merge.
+# The tolerance is half that step.
 set latest_tile 0.0
 foreach index {0 1 2 3 4 5 6 7} {
     set latest_tile [expr {max($latest_tile, [mean_arrival [list u_tile$index/clk]])}]
 }
 set tile_goals {}
 foreach index {0 1 2 3 4 5 6 7} {
-    dict set tile_goals "u_clk_ctrl.g_tile_gate\\\[$index\\\].u_gate/CLK" [list [list u_tile$index/clk] $latest_tile 18.0]
+    dict set tile_goals "u_clk_ctrl.g_tile_gate\\\[$index\\\].u_gate/CLK" [list [list u_tile$index/clk] $latest_tile 22.0]
 }
 puts [format "clock: tile pins brought to the latest, %.1f ps at SS" $latest_tile]
 delay_clock_pins $tile_goals

@@ -68,13 +68,16 @@ global_route -start_incremental -allow_congestion
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 
-# Setup is repaired on the worst path of each endpoint only, by sizing and
-# swapping, since new buffers on long nets reroute them. Hold buffers are
+# Setup is repaired on the worst path of every violating endpoint, by sizing
+# and swapping, since new buffers on long nets reroute them. With a TNS share
+# of 0 the repair took the worst endpoint alone (run 16: RSZ-0099, 1 of 700
+# endpoints), and the banks' write data, the result output and the register
+# read data were left at -58.0, -8.8 and -0.1 ps. Hold buffers are
 # capped at 10% of the cells; a round that reaches the cap keeps what it
 # inserted (RSZ-0060). At 5%, run 14 stopped with 3,958 buffers and -36.3 ps
 # left at the banks' write data.
 repair_design_free -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -repair_tns 0
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
