@@ -322,6 +322,27 @@ each have a failing case.
      - Sign-off bench (17 of 17, first result 22 cycles, 630.2 headers per
        kcycle), coverage and mutants (29 of 30; the survivor is the register
        clock switch's mutant that acts only in shift). Timing of the next top run
+   * - L15
+     - Top run 16 (RTL of commit 48452d1), sign-off run ``tme_top_third``: setup
+       -120.4 ps at SS in func and capture from ``u_tile7/res_valid`` to
+       ``u_res_merge.mask[6]``, 189 endpoints. Synthesis had merged the two room
+       bounds into one comparison of ``buffer_count`` plus ``load``: the path
+       passes OR3, XOR2 and INV (121 ps) between the load and the enable of the
+       arbiter's registers.
+     - High
+     - Changed under the RTL freeze rule for this setup failure, with the same
+       function. The bounds ``room_now`` (count < 4) and ``room_after_load``
+       (count + 1 < 4) are registers that follow the buffer's count, so that
+       ``load`` only selects between two register outputs. Proven equivalent to
+       the module of 48452d1 by yosys (equiv_make, equiv_simple, equiv_induct:
+       888 of 888 cells); a bound changed by one, or a bound register reset to
+       0, leaves one cell unproven. Synthesized top at SS with ideal clocks: the
+       arbiter's worst endpoint 116.5 -> 137.2 ps of slack, the mask 116.5 ->
+       159.3 ps, no XOR2 on the path.
+     - Sign-off bench (17 of 17, first result 22 cycles, 630.2 headers per
+       kcycle), coverage (3 of 3) and mutants (the clock switch's mutant that
+       acts only in shift survives, as before; a mutant of ``room_now`` is
+       caught). logic_cells 47,060 -> 46,966. Timing of the next top run
 
 4 Status
 ========

@@ -30,7 +30,9 @@ on the sources it changes. Since the freeze, the bank controller takes the tile'
 claim_pending through a register before the withdraw decision (review row L13,
 from the clock tree report of top run 14), and the result merge forms its two
 priority picks and its room bound side by side with the same function (review
-row L14, from the sign-off report of top run 15b, commit 48452d1).
+row L14, from the sign-off report of top run 15b, commit 48452d1), and keeps its
+two room bounds in registers that follow the buffer's count, with the same
+function (review row L15, from the sign-off report of top run 16).
 
 
 1 Function

@@ -42,6 +42,7 @@ module res_merge
   logic                   buffer_open;
   logic [63:0]            beat;
   logic [2:0]             buffer_count;
+  logic [2:0]             count_next;
 
   // ==========================================================================
   // Arbiter
@@ -99,12 +100,25 @@ module res_merge
   // The buffer must have room for a beat in the next cycle. Its bound leaves
   // out the beat that leaves in this cycle, so the late m_res_tready reaches
   // neither ready nor the arbiter, and four entries keep one beat a cycle.
-  // Both bounds come from the count register, and the late load only
-  // selects between them.
-  assign load            = |(res_valid & res_ready);
-  assign room_now        = buffer_count < 3'd4;
-  assign room_after_load = (buffer_count + 3'd1) < 3'd4;
-  assign room            = load ? room_after_load : room_now;
+  // Both bounds, count < 4 and count + 1 < 4, are registers that follow the
+  // buffer's count, and the late load only selects between them. Formed from
+  // the count register in the same cycle, the two bounds were merged by
+  // synthesis into one comparison of count plus load, whose carry put an
+  // XOR2 and two more levels behind every tile valid (run 16, -120.4 ps at
+  // u_res_merge.mask[6]).
+  assign load        = |(res_valid & res_ready);
+  assign count_next  = buffer_count + 3'(load) - 3'(m_res_tvalid & m_res_tready);
+  assign room        = load ? room_after_load : room_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_now        <= 1'b1;
+      room_after_load <= 1'b1;
+    end else begin
+      room_now        <= count_next < 3'd4;
+      room_after_load <= (count_next + 3'd1) < 3'd4;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -23,9 +23,10 @@ ends in SIGNOFF PASS on the final sources (`tme_tile_ninth`, sources of
 839a921, 28 checks with the record check, the outline goal met; before it
 `tme_tile_eighth` at 239f945) with the GDS of commit bde4e50
 (the second pass of cc7149f with the strap stage, runs/tile_second_pass.rst).
-The RTL was frozen at 3ecfa97, and two changes followed under the freeze rule
+The RTL was frozen at 3ecfa97, and three changes followed under the freeze rule
 (2e6652e, review row L13; 48452d1, review row L14, the result merge's
-arbitration rewritten with the same function).
+arbitration rewritten with the same function; review row L15, the result
+merge's room bounds kept in registers, with the same function).
 
 The top's current layout is run 16 (runs/top_run16.rst): the RTL of 48452d1,
 a shift-mode setup repair after placement, design repair that sees the
