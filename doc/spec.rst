@@ -786,6 +786,12 @@ Bank read                240 ps clock to output (estimate)       218 ps in the t
                                                                  About 600 ps remain for the wire to stage 0
 Bank inputs              50 ps of hold                           The bank's clock branch must not arrive after
                                                                  its controller's flops
+Tile ports               inputs 270 ps and outputs 330 ps        From the mean clock arrival of the tile's
+                         outside the tile, result outputs        registers. The result merge's round robin
+                         600 ps                                  of eight tile valids took nine levels,
+                                                                 310 ps at SS, against 120 ps in the tile's
+                                                                 budget table, and 140 ps of wire from the
+                                                                 farthest tile (top run 16)
 First result             at most 22 cycles, 8 in the RTL         Section 3
 Batch period             256 + 2.25 B + S + 7 cycles,            256 scan reads, B / 4 whole-word appends,
                          323 at B = 24                           two cycles per claimed word (at worst one word

@@ -70,9 +70,11 @@ set_input_delay {*}$outside -min 0 $header_in
 set_output_delay {*}$outside -max 330 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
-# result interface
+# result interface: the result merge takes 600 ps outside the tile (see
+# the budget table of the functional constraints)
+set result_outside 600
 set result_out [get_ports {res_valid res_match res_slot[*] res_seq[*] res_horizon[*]}]
-set_output_delay {*}$outside -max 330 $result_out
+set_output_delay {*}$outside -max $result_outside $result_out
 set_output_delay {*}$outside -min 0 $result_out
 set_input_delay {*}$outside -max 270 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]

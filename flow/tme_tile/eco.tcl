@@ -208,6 +208,12 @@ destroy_wires $touched
 global_route -end_incremental
 global_connect
 
+# The detailed router then routes every net again from its guide. The tenth
+# pass's incremental route, with the untouched nets keeping their wires,
+# reported broken connectivity on nets it had not been given (ent_data[235])
+# and crashed, as the top's had (run 15b).
+destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : [$net getName]}}]
+
 # The router can stop on a pin without access point on a net that the edits
 # did not touch (DRT-1231). That net loses its wires too, and routing starts
 # again.

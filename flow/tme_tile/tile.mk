@@ -85,9 +85,9 @@ $(TILE_ROUTED): $(TILE_GRT) $(STAMPS)/tile-route.sha
 	@grep -E "DRT-0199|Number of violations" $(TILE_LOGS)/5_2_route.log | tail -2
 
 # A scripted ECO on the routed database mends hold and clock-slew misses
-# that the routed tile still has. The strap stage starts from the routed
-# database, and TILE_STRAPS_FROM=$(TILE_ECO) selects the ECO database.
-TILE_STRAPS_FROM ?= $(TILE_ROUTED)
+# that the routed tile still has (the tenth pass's route left -3.0 ps of
+# hold at FF), and the strap stage starts from the ECO database.
+TILE_STRAPS_FROM ?= $(TILE_ECO)
 TILE_FINAL_FROM  ?= $(TILE_STRAPS)
 
 tile-eco: $(TILE_ECO)
