@@ -475,10 +475,15 @@ foreach index {0 1 2 3 4 5 6 7} {
     set target [expr {max($target, [mean_arrival [list u_tile$index/clk]] + $tile_insertion)}]
 }
 puts [format "clock: groups brought to %.1f ps at SS" $target]
+# The tile pins take half a delay buffer's step as their tolerance here too,
+# since the step below brings every pin to the latest one: in run 18 a
+# tolerance of 10 ps sent tile 5 from 14.6 ps below the goal to 30.8 ps above
+# it, the other pins followed it, and the tiles' flops saw the edge 34 ps
+# after the top group's.
 set goals [dict create u_clk_ctrl.u_top_gate/CLK [list $top_pins $target]]
 foreach index {0 1 2 3 4 5 6 7} {
     dict set goals "u_clk_ctrl.g_tile_gate\\\[$index\\\].u_gate/CLK" [list [list u_tile$index/clk] \
-        [expr {$target - $tile_insertion}] 10.0]
+        [expr {$target - $tile_insertion}] 22.0]
 }
 dict set goals u_clk_ctrl.u_axil_gate/CLK [list $axil_pins $target]
 delay_clock_pins $goals
