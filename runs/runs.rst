@@ -63,6 +63,15 @@ top, run 16      e65baf2  global route   -185.0    -24,519   -3.8 FF    0       
 top, run 16      e65baf2  routed         -127.9    -15,559   -5.6 FF    -         0    ten passes
 top, run 16      e65baf2  final          -120.4    -4,652    +3.7 FF    -         0    63,750 cells
 top, run 16      5a27883  sign-off       -120.4    -         +3.7       -         0    24 checks pass
+top, run 17      8329292  clock tree     -88.0     -1,716    +9.5 FF    -         -    62,932 cells
+top, run 17      8329292  global route   -135.6    -17,996   -6.0 FF    0         -    63,201 cells
+tile, tenth      8cd0cfb  routed         +23.1     0         +11.3 FF   -         0    37,526 cells
+tile, tenth      8cd0cfb  sign-off       0.0       0         +11.9 FF   -         0    27 checks pass
+top, run 18      1653dc8  clock tree     -88.2     -398      +9.0 FF    -         -    63,145 cells
+top, run 18      1653dc8  global route   -173.5    -29,767   -5.4 FF    0         -    63,345 cells
+top, run 19      ac1fa16  placement      +2.5      0         -          -         -    -
+top, run 19      ac1fa16  clock tree     -33.8     -428      +8.8 FF    -         -    62,070 cells
+top, run 19      ac1fa16  global route   -148.6    -31,613   -5.2 FF    0         -    62,318 cells
 ===============  =======  =============  ========  ========  =========  ========  ===  ============
 
 (a) Setup before repair on placement run 6; hold repair stopped at its buffer
@@ -93,3 +102,8 @@ The records:
 - Top run 12 on the 52 um spine, the first pass through detailed route (top_run12.rst)
 - Top run 14 with registered gate enables, single-cut rail stacks and the balanced tree (top_run14.rst)
 - Top sign-off classes of run 12 and their fixes (top_signoff_classes.rst)
+- Top run 15 and 15b, the frozen RTL with the current tree and grid (top_run15.rst)
+- Top run 16, the result merge rewritten and the classes of run 15b (top_run16.rst)
+- IR drop of both workloads on the final layout (ir_workloads.rst)
+- Top runs 17 to 19, judged at the clock tree and global route (top_run17.rst)
+- Tile tenth pass, the result outputs' budget for the result merge (tile_tenth_pass.rst)

@@ -15,14 +15,18 @@ clock and reset logic.
 
 The picture is the routed top of run 16 (flow of commit e65baf2, RTL of
 48452d1): eight tiles in two rows, each bank in its tile's notch, and the
-spine between the rows with the top's own logic. The routed tile is in
-runs/tme_tile_routed.png.
+spine between the rows with the top's own logic. The routed tile of the
+tenth pass (commit 8cd0cfb) is in runs/tme_tile_routed.png; run 16 holds the
+tile of the ninth sign-off run.
 
 **The tile is signed off; the top is not.** The tile's whole `signoff run`
-ends in SIGNOFF PASS on the final sources (`tme_tile_ninth`, sources of
-839a921, 28 checks with the record check, the outline goal met; before it
-`tme_tile_eighth` at 239f945) with the GDS of commit bde4e50
-(the second pass of cc7149f with the strap stage, runs/tile_second_pass.rst).
+ends in SIGNOFF PASS on the sources of 8cd0cfb (`tme_tile_tenth`, 27 checks,
+the outline goal met; its figures written to runs/signoff.csv with
+`--record`) with the GDS of the tenth pass (runs/tile_tenth_pass.rst), in
+which the tile's result outputs have 600 ps outside the tile for the
+result merge. The earlier tile, whose result outputs had 330 ps, passed as
+`tme_tile_ninth` (sources of 839a921, GDS of bde4e50); the top's layout of
+run 16 and its sign-off run hold that tile.
 The RTL was frozen at 3ecfa97, and three changes followed under the freeze rule
 (2e6652e, review row L13; 48452d1, review row L14, the result merge's
 arbitration rewritten with the same function; review row L15, the result
@@ -39,8 +43,24 @@ only on their pending rows, now removed. It leaves open setup at SS in func
 and capture (-120.4 ps from the tiles' result outputs into the result merge,
 189 endpoints, and -8.8 ps at one result output port); shift setup (+4.8 ps)
 and hold (+3.7 ps) are met in every mode and corner. The best setup figure of
-this class is run 15b's -81.9 ps (`tme_top_second`, runs/top_run15.rst).
-Each open item stands in `signoff/pending` with its figure.
+this class on a final layout is run 15b's -81.9 ps (`tme_top_second`,
+runs/top_run15.rst). Each open item stands in `signoff/pending` with its
+figure.
+
+Runs 17 to 19 (runs/top_run17.rst) judge the next changes at the clock tree
+and global route; none of them was routed in detail. Run 17 (run 16's
+placement, flow of 8329292) brings the tile pins within half a delay
+buffer's step: the tree's worst setup went from -135.7 to -88.0 ps, and the
+ECO stage now repairs every violating endpoint. Run 18 adds the RTL change
+of review row L15 (1653dc8) and the tenth tile: after the tree the result
+merge's class is met (+0.4 ps) and the tree's TNS is -0.4 ns, and two other
+classes of tile outputs lead, `hdr_ready` into the header ingress (-88.2 ps)
+and `claim_pending` into bank controller 7 (-173.5 ps at global route), with
+the tiles' flops 34 ps after the top group. Run 19 also gives the tile pins a half-step tolerance in
+the groups' step (ac1fa16): the tree's worst setup is -33.8 ps
+(TNS -0.43 ns), and global route -148.6 ps at bank controller 7 from tile
+7's `claim_pending` (no overflow), a class that the ECO stage repaired in
+run 16.
 
 ## Targets and results
 
@@ -48,25 +68,24 @@ The table gives each target of the specification beside the measured figure, wit
 the run and commit that gave it. RTL figures come from the sign-off bench
 (`signoff run signoff/tme_top.toml --only bench`). Layout figures are at the SS
 corner with 5% derate and 27 ps uncertainty. Tile sign-off figures come from
-the whole runs `tme_tile_fourth`, `tme_tile_eighth` and `tme_tile_ninth` on the
-GDS of commit bde4e50 (the second pass of cc7149f with the strap stage); the
+the whole run `tme_tile_tenth` on the GDS of the tenth pass (commit 8cd0cfb); the
 top's sign-off figures come from `tme_top_third` on run 16 (commit 5a27883).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 888.889 ps | 888.889 ps in every run | all |
 | Headers per batch | 24 (16 to 28) | 24 | bench, 2f8e18d |
-| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | bench +test=workload in tme_top_third, 48452d1 |
-| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency in tme_top_third, 48452d1 |
-| Tile cells | about 26,000 | 29,817 after synthesis, 36,577 routed | tile, second, cc7149f |
-| Top cells of its own | about 16,000 (estimate) | logic_cells 47,060 in the size check (passes; 47,058 at 2e6652e); 53,753 placed, 62,919 after the tree with 6,946 hold buffers and 63,750 final | size check in tme_top_third, 48452d1; top run 16, e65baf2 |
-| Tile utilization | 52% | 52.8% at placement, 60.9% routed | tile, second, cc7149f |
-| Tile setup at SS | met | met (0 ps on lockup latches, +16.9 ps on flops in the flow) | tile sign-off, bde4e50 |
-| Tile hold at SS and FF | met | +21.3 ps SS, +15.0 ps TT, +5.0 ps FF | tile sign-off, bde4e50 |
-| Tile clock-pin slew at TT | at most 60 ps | 44.9 ps; port register skew 43.5 ps at SS (at most 44.4) | tile sign-off, bde4e50 |
-| Tile static IR, 0.4% share | at most 0.4% | 0.224% VDD, 0.207% VSS | tile sign-off, bde4e50 |
-| Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | tile sign-off, bde4e50 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal, on the final sources | tme_tile_ninth, 839a921 (GDS of bde4e50) |
+| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 (630.2 again on the RTL of 1653dc8) | bench +test=workload in tme_top_third, 48452d1 |
+| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see; 22 again on the RTL of 1653dc8) | bench +test=latency in tme_top_third, 48452d1 |
+| Tile cells | about 26,000 | 29,817 after synthesis, 37,526 routed (588 hold buffers from the ECO stage) | tile, tenth pass, 8cd0cfb |
+| Top cells of its own | about 16,000 (estimate) | logic_cells 46,966 in the size check at 1653dc8 (47,060 at 48452d1, 47,058 at 2e6652e); 53,753 placed, 62,919 after the tree with 6,946 hold buffers and 63,750 final | size check in tme_top_third, 48452d1; top run 16, e65baf2 |
+| Tile utilization | 52% | 52.8% at placement, 61.8% routed | tile, tenth pass, 8cd0cfb |
+| Tile setup at SS | met | met (0 ps on lockup latches, +23.1 ps on flops in the flow; result outputs +35.4 ps against 600 ps outside) | tme_tile_tenth, 8cd0cfb |
+| Tile hold at SS and FF | met | +18.7 ps SS, +18.4 ps TT, +11.9 ps FF | tme_tile_tenth, 8cd0cfb |
+| Tile clock-pin slew at TT | at most 60 ps | 41.9 ps; port register skew 38.1 ps at SS (at most 44.4) | tme_tile_tenth, 8cd0cfb |
+| Tile static IR, 0.4% share | at most 0.4% | 0.143% VDD, 0.203% VSS | tme_tile_tenth, 8cd0cfb |
+| Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | tme_tile_tenth, 8cd0cfb |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the outline goal (figures recorded with --record, so the record check compared nothing) | tme_tile_tenth, sources and GDS of 8cd0cfb (before it tme_tile_ninth, 28 checks, GDS of bde4e50) |
 | Top setup at SS | within about -44 ps at placement | +1.5 ps at placement (run 15: -9.2 ps); in shift +102.6 ps after the shift session, which has a 100 ps margin | top run 16, e65baf2 |
 | Top setup after the clock tree | met | -135.7 ps from tile 7's result outputs into the result merge (TNS -4.8 ns; run 15b -117.4 ps, TNS -19.5 ns), of which about 105 ps is the 5% derate on the clock paths that the tiles and the top do not share | top run 16, e65baf2 |
 | Top hold after the clock tree | met | +17.4 ps SS, +9.5 ps FF with 6,946 hold buffers (run 15b: 6,092) | top run 16, e65baf2 |
@@ -95,15 +114,18 @@ Closed:
   under the freeze rule: every clock gate's enable and every bank input comes
   from registers, and the register clock switch resets from any start
   (2e6652e); the result merge's picks and room bound side by side, proven
-  equivalent to the frozen module (48452d1)
+  equivalent to the frozen module (48452d1); the result merge's room bounds
+  in registers, proven equivalent (1653dc8)
 - a self-checking testbench of twelve runs, with the resets at their minimum
   lengths from random starts, alone, together and across transfers between
   the clocks; mutants and coverage above their bars; a four-state reset
   simulation
 - constraints by mode for both levels
 - the tile: flow from synthesis to GDS and per-corner views (one corner a
-  session), the strap stage on the routed database, and SIGNOFF PASS in its
-  whole sign-off run on the final sources (figures in `runs/signoff.csv`)
+  session), an ECO stage that mends hold and routes every net again, the
+  strap stage, and SIGNOFF PASS in its whole sign-off run `tme_tile_tenth`
+  on the sources of 8cd0cfb, with its result outputs at 600 ps outside the
+  tile (figures in `runs/signoff.csv`)
 - the top flow: floorplan (52 um spine, tiles off the global router's grid
   boundary), a supply grid with single-cut rail stacks on the router's
   tracks, a clock tree that brings every group to one mean and balances the
@@ -133,11 +155,13 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - top sign-off: `tme_top_third` on run 16 leaves slack open
   (runs/top_run16.rst, section 9)
-- top setup in func and capture: the result merge's arbitration from the
-  tiles' result outputs (-120.4 ps at SS; run 15b -81.9 ps), with about
-  105 ps of the derate on unshared clock paths and a capture leaf 40 ps
-  ahead of the top group's mean, and output setup at m_res_tdata[3]
-  (-8.8 ps)
+- top setup in func and capture: on run 16's final layout the result
+  merge's arbitration from the tiles' result outputs (-120.4 ps at SS; run
+  15b -81.9 ps) and output setup at m_res_tdata[3] (-8.8 ps). Judged at the
+  tree in run 18 (tenth tile, RTL of 1653dc8) the merge's class is met and
+  the worst classes are other tile outputs: `hdr_ready` into the header
+  ingress and `claim_pending` into bank controller 7 (runs/top_run17.rst);
+  no layout with these changes has been routed in detail
 - own flat timing on the final top: the same setup class (-127.9 ps); shift
   setup and hold pass
 - the full-load IR run reads each bank in about 88% of its cycles, not
@@ -147,9 +171,10 @@ Open (each with its figure in `signoff/pending`):
   shift, where the interface defines no behaviour at the ports
 - the closed classes of run 16 hold by thin margins: stagger 0.6 ps at SS,
   port register skew 1.1 ps at SS, shift setup 4.8 ps and hold 3.7 ps at FF
-- the tree's delay routine can add a buffer to a pin that was within its
-  tolerance when a neighbouring branch moves it, which left run 16's tile pins
-  35 ps apart after the level step; the leaf step measures leaves against the
+- the tree moves a tile pin in steps of one delay buffer (43 to 45 ps), so
+  a pin can end up to half a step from the others: in run 19 tile 5's pin
+  ended 26 ps after the other seven, and adjacent phase groups led by
+  28.7 ps at SS after the tree; the leaf step measures leaves against the
   goal rather than the group's mean after the gate delays
 - run 16's final netlist comes from its ECO database with 24 leaf copy nets
   renamed, since its tree stage (e65baf2) gave each copy and its net one
