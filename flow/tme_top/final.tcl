@@ -46,4 +46,17 @@ write_spef $final/tme_top.spef
 foreach corner $session_corners {
     read_spef -corner $corner $final/tme_top.spef
 }
+
+# The constraints pick each port's reference register from the clock
+# arrivals, so they are read again on the extracted wires, and the SPEF once
+# more for the loads that they set, as in the ECO stages and the sign-off
+# command. Read before the SPEF, they timed in_key[45] from arrivals on
+# estimated wires, and on run 19's final layout the report read its hold at
+# FF as -1.9 ps, against +6.1 ps with the constraints read on the extracted
+# wires; the worst hold at FF is then +5.1 ps, as in the sign-off command's
+# func mode.
+read_flow_constraints
+foreach corner $session_corners {
+    read_spef -corner $corner $final/tme_top.spef
+}
 report_top_stage final
