@@ -244,6 +244,16 @@ GDS                  The tile's final GDS, merged into the top's layout
 Own flat timing      Final netlist and SPEF, read under each tile instance
 ===================  ==============================================================
 
+The tile's models time each input against a scalar check, made with no driver on
+the pin, and leave out the 5% derate of the tile's own clock and data paths
+behind it. On run 19's final layout, own flat timing read three paths into
+tiles 55 to 83 ps worse than the models did, the more the slower the pin's slew
+(61 ps at ``u_tile3/res_ready``, 179 and 207 ps at ``u_tile0/rst_n`` and
+``u_tile7/res_ready``). Each data input of the tile's models therefore carries
+a ``max_transition`` of 60 ps, and the top's flow keeps 60 ps of setup margin at
+the tiles' clock pins, the capture pins of every check at a tile input. A user
+of the tile's models elsewhere should keep both.
+
 The tile's models time the top with each tile as a black box, so they leave out
 the paths inside a tile. A chain crossing from a tile's last flop to the next
 tile's lockup latch is one such path, and only flat timing

@@ -609,6 +609,22 @@ is driven from the leaf buffer's own input, so the flops keep their depth. In ru
 15b one leaf drove 12 flops over 130 um at 78.2 ps of clock-pin slew at TT.
 
 
+4.6 Tile inputs
+---------------
+
+The tile's Liberty models give each input a scalar setup check, written with
+no driver on the pin, and leave out the 5% derate of the tile's own clock and
+data paths behind it. Own flat timing therefore reads paths into a tile worse
+than the models: on run 19's final layout by 55 ps at 61 ps of slew on the
+tile pin, and by 81 and 83 ps at 179 and 207 ps (runs/top_run19b.rst). The
+models give each data input a ``max_transition`` of 60 ps, which the top's
+design repair meets, and the top's flow constraints keep 60 ps of setup margin
+at the tiles' clock pins, which are the capture pins of every check at a tile
+input. A path launched in a tile loses only the derate of the tile's clock
+path to its flop (7.8 ps on tile 7's ``claim_pending`` in run 19), which the
+flow's 10 ps setup margin covers.
+
+
 5 Resets
 ========
 

@@ -53,3 +53,40 @@ read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+# The model's checks at the input pins are scalars, made with no driver on
+# the pins, and the tile's own clock and data paths behind them carry no
+# derate. In run 19's final layout, own flat timing read three paths into
+# tiles 55 ps worse than their views at 61 ps of slew on the tile pin, and
+# 81 and 83 ps worse at 179 and 207 ps (u_tile3/res_ready, u_tile0/rst_n and
+# u_tile7/res_ready). Each data input therefore carries a slew limit, which
+# the top's design repair meets, and the top keeps a setup margin at the
+# tiles' clock pins (the top's flow constraints).
+set view_input_slew 60.0
+
+proc limit_input_slew {lib slew} {
+    set stream [open $lib]
+    set lines [split [read $stream] \n]
+    close $stream
+    set out {}
+    set pin ""
+    set limited 0
+    foreach line $lines {
+        lappend out $line
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+            if {$pin ne "clk"} {
+                lappend out "${indent}max_transition : $slew;"
+                incr limited
+            }
+            set pin ""
+        }
+    }
+    if {!$limited} { error "views: no input pin found in $lib" }
+    set stream [open $lib w]
+    puts -nonewline $stream [join $out \n]
+    close $stream
+    puts "views: max_transition $slew ps on $limited input pins of $lib"
+}
+limit_input_slew $views/${design}_$view.lib $view_input_slew

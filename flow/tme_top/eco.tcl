@@ -220,8 +220,12 @@ if {$eco_round == 1} {
 # capped at 10% of the cells; a round that reaches the cap keeps what it
 # inserted (RSZ-0060). At 5%, run 14 stopped with 3,958 buffers and -36.3 ps
 # left at the banks' write data.
+# The setup margin is the flow's 10 ps: own flat timing read a path from a
+# tile output 7.8 ps worse than the tile's view did (run 19's final layout,
+# u_tile7/claim_pending into u_bank_ctrl7.scan_end[3], +4.9 ps in the view),
+# since the view leaves out the derate of the tile's own clock path.
 repair_design_free -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
