@@ -240,3 +240,27 @@ without a mismatch over 2,743 shifts.
 The top level took 189.72 mW (full load) and 231.26 mW (shift) at 1.25
 times its power. Every figure but the tile's own rests on the typical-only
 bank view.
+
+9. Run 19b
+----------
+
+The check ran on run 19b from a work tree of a019fb6 (``make check-ir
+BUILD=build CHECK_CPUS=12-14 SCAN_CPUS=12-14``), with the same method. Its
+simulations, power and drops all read run 19b's final netlists, parasitics
+and layout, so the activity and the layout are the same netlist this time.
+The full load's steady window held 1,828 cycles, in which each bank was read
+1,604 to 1,612 times, and the shift run compared all 36 chains without a
+mismatch over 2,743 shifts.
+
+.. code-block:: text
+
+   workload   rail  tile %  top at tiles %  top worst %  total %  verdict
+   full_load  VDD    0.209           0.597        1.186    1.186  PASS
+   full_load  VSS    0.306           0.608        1.435    1.435  PASS
+   shift      VDD    0.186           0.999        1.063    1.185  PASS
+   shift      VSS    0.197           0.964        1.115    1.161  PASS
+   IR TOTAL PASS against 3% of the supply at 1.25 times each workload
+
+The top level took 189.77 mW (full load) and 231.30 mW (shift) at 1.25
+times its power. Every figure but the tile's own rests on the typical-only
+bank view.

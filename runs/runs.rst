@@ -78,6 +78,9 @@ top, run 19      ec12126  final          -29.5     -598      +1.6 FF    -       
 top, run 19      ec12126  sign-off       -29.5     -563      +2.6       -         0    26 checks pass
 top, run 19      03c0165  final          +4.9      0         -1.9 FF    -         0    7,427 LVT
 top, run 19      03c0165  sign-off       +4.9      0         +2.6       -         0    28 checks pass
+top, run 19b     a019fb6  ECO round 2    -27.8     -453      +7.4 FF    -         0    63,311 cells
+top, run 19b     a019fb6  final          +10.0     0         +6.8 FF    -         0    7,523 LVT
+top, run 19b     a019fb6  sign-off       +10.0     0         +5.3       -         0    26 checks pass
 ===============  =======  =============  ========  ========  =========  ========  ===  ============
 
 (a) Setup before repair on placement run 6; hold repair stopped at its buffer
@@ -114,3 +117,4 @@ The records:
 - Top runs 17 to 19, judged at the clock tree and global route (top_run17.rst)
 - Tile tenth pass, the result outputs' budget for the result merge (tile_tenth_pass.rst)
 - Top run 19 to the final layout, the ECO stage in two rounds (top_run19.rst)
+- Top run 19b, the second ECO round again with margins at the tile inputs (top_run19b.rst)
