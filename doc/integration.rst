@@ -197,9 +197,9 @@ Feed points for sign-off   Three on each of those straps, at the pad's centre
 The static drop is limited to 3% per rail at 1.25 times the power of two
 workloads. It is budgeted as 0.4% in the tile and 2.0% in the top at the measured
 power, since the drops of the two levels add. The two workloads are the
-testbench's sustained run, with every tile on full batches and every bank read
-each cycle, and scan shift with random data on every chain. Each bank counts as
-8 mW in both. The drops measured on run 19 (``make check-ir``, commit ec12126;
+testbench's sustained run (Waratah-TME Specification, section 8), with every bank
+read each cycle, and scan shift with random data on every chain. Each bank counts
+as 8 mW in both. The drops measured on run 19 (``make check-ir``, commit ec12126;
 runs/ir_workloads.rst, section 8) are listed below, at 1.25 times each
 workload's power.
 

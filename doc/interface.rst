@@ -185,8 +185,9 @@ waits for its grant, so this test is exact. The one case of result back-pressure
 that these rules leave open is closed by a limit that software must keep, given
 in section 6 (Waratah-TME Specification, section 2.3).
 
-Every header gives exactly one result. The results of one tile leave in the
-handshake order of their headers. The order of results across tiles is free
+Every header gives exactly one result. While ``m_res_tready`` is high, a header's
+result leaves within 2,300 cycles of its handshake. The results of one tile leave
+in the handshake order of their headers. The order of results across tiles is free
 (the merge is round robin), so a testbench must compare results per tile.
 
 4.5 Capacity
@@ -223,12 +224,9 @@ s_hdr_tready    The core domain is in reset, or the tile of the next header cann
                 are full). A header on its way from the horizon stamp to the queue
                 takes one of the two places. One stream feeds all tiles, so a busy
                 tile holds back the headers of every tile.
-s_ent_tready    The core domain is in reset, or any tile's four-deep append queue
-                holds three or more entries, counting the entry taken for that
-                tile in the previous cycle (posted, dropped or refused) and not
-                the one taken by the bank controller then.
-                This is registered and lasts a few cycles of bank contention. It
-                never falls because a tile is full.
+s_ent_tready    The core domain is in reset. The bank controller takes an append in
+                every cycle, so the stream is never held back otherwise, also not
+                for a full tile
 m_res_tvalid    The core domain is in reset, or no result is ready.
 ==============  ====================================================================
 
@@ -269,11 +267,13 @@ Address        Name              Access  Reset     Content
 =============  ================  ======  ========  ============================================
 
 The tile index t runs from 0 to 7. The counters are 32 bits wide and wrap. HDR_COUNT
-counts every header handshake, and RES_COUNT every result handshake. The counters,
-ERROR, WITHDRAW_STATUS, TILE_FREE and TILE_POS belong to the core domain and take
-the reset values above on ``rst_n``. A counter and TILE_FREE show an event within
-two core cycles. Only CONTROL and the interface itself belong
-to the register domain.
+counts every header handshake, RES_COUNT every result handshake, and MATCH_COUNT
+every result handshake with the match bit set. The counters, ERROR,
+WITHDRAW_STATUS, TILE_FREE and TILE_POS belong to the core domain and take the
+reset values above on ``rst_n``. A read accepted at the third rising edge of
+``clk`` after the handshake of a header, entry or result, or later, shows it in
+the counters, ERROR, TILE_FREE and TILE_POS. Only CONTROL and the interface itself
+belong to the register domain.
 
 CONFIG reports the build parameters.
 
@@ -377,16 +377,22 @@ Response    Given for
 OKAY (0)    Every other access
 SLVERR (2)  An unmapped address (a read then returns 0), a write to an RO register,
             a WITHDRAW write while the core domain is in reset, and a WITHDRAW
-            write while a withdraw is busy
+            write while a withdraw is busy. A WITHDRAW write accepted less than
+            one ``axil_clk`` cycle before the core domain enters reset may be
+            answered OKAY or SLVERR, and the withdraw does not run
 ==========  =========================================================================
 
 A write that gets SLVERR has no effect. A read of WITHDRAW returns 0 with OKAY.
 
-Every command (counter clear, W1C and WITHDRAW) is taken exactly once by the core
-domain, within one ``axil_clk`` cycle of the write. A read accepted in the same
-``axil_clk`` cycle as a write returns the value before the write. A read accepted
-in any later cycle sees the write's effect, and a read of WITHDRAW_STATUS then
-shows busy or done.
+A write is carried out in the ``axil_clk`` cycle after the later of its AW and W
+handshakes, and ``s_axil_bvalid`` rises at the end of that cycle. The core domain
+takes each command (counter clear, W1C and WITHDRAW) exactly once, at the next
+rising edge of ``clk``. A read accepted up to the edge at which ``s_axil_bvalid``
+rises returns the value before the write. A read accepted later, as every read
+issued after the write response is, sees the write's effect, and a read of
+WITHDRAW_STATUS then shows busy or done. A counter clear removes the header and
+result handshakes up to and including the edge at which it is taken, and the
+entry handshakes before that edge.
 
 While the core domain is in reset the register interface keeps working. Reads of
 core-domain registers return their reset values with OKAY, and STATUS bit 0 reads
@@ -431,7 +437,9 @@ update stage is reset by ``tap_trst_n`` and in Test-Logic-Reset. Its fields reac
 the core domain through two-flop synchronizers.
 
 STATUS is captured in Capture-DR, and Update-DR leaves it unchanged. Fields from
-the core domain reach ``tck`` through two-flop synchronizers.
+the core domain reach ``tck`` through two-flop synchronizers. Bits 0, 1 and 7 show
+a change in the core domain in every capture at the fourth rising edge of
+``tap_tck`` after it, or later.
 
 =======  ======================================================================
 Bits     Meaning
@@ -515,6 +523,8 @@ The behaviour at the ports for each reset is given below.
   entries accepted in them may be lost. Headers and entries in flight are
   lost and no result is sent for them. The register interface keeps working as
   section 7 describes, and a withdraw that was busy or waiting is abandoned.
+  STATUS bit 1 and TAP STATUS bit 0 still show scan_mode during a core reset, and
+  TAP STATUS bit 1 reads 0.
 
 ``axil_rst_n`` alone
   ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
@@ -569,9 +579,9 @@ Withdraw and claim of one slot             Exactly one succeeds. If a header too
                                            was live reads 1 and no later header can take the entry.
                                            Which of the two comes first is free
 Withdraw while its tile scans              Carried out after the scan, once the scan's claims are done
-WITHDRAW and a header of its tile          Free. Either the header takes the entry and was live reads
-handshaken after the write                 0, or the withdraw removes it first. The withdraw takes
-                                           effect no later than section 6 states
+WITHDRAW and a header of its tile          Free for a header handshaken before the write is accepted.
+handshaken after the write                 A header handshaken at or after the edge at which the
+                                           write is accepted never takes the entry
 Entry offered just after a claim or        The freed slots can be used once TILE_FREE shows them. An
 withdraw frees the head word               entry handshaken before that may still be refused
 WITHDRAW write while a withdraw is busy    SLVERR, and the busy withdraw goes on

@@ -92,8 +92,7 @@ head holds the whole ring behind it. This is a known limitation of the design.
 An entry whose tile has no free slot is refused. It is taken from the stream and
 counted, and a sticky error flag is set, so a full tile never stalls the entry
 stream for the other seven. Software reads each tile's free slots and keeps its own
-list for a tile that has none. The entry stream is held back only for a few cycles
-of bank contention, while an append queue is nearly full.
+list for a tile that has none.
 
 
 2 Batch and scan sequence
@@ -663,16 +662,15 @@ A reset of one domain alone does the following.
 The register domain's reset needs the register clock, which passes the clock
 switch and the register clock gate. Neither has a defined state at power-up, so
 all three resets must be asserted together at power-up. The switch takes ``rst_n``
-through a synchronizer of its own on the ungated ``clk``, because the core reset
-register sits on the delayed root-domain clock. Its clk side turns off at the
-falling edge of ``clk`` after that synchronizer's distribution register falls, and
-its ``axil_clk`` side is forced on at a later falling edge of ``axil_clk``, so the
+through a two-flop synchronizer of its own on ``axil_clk``. Its ``clk`` side turns
+off at the next falling edge of ``clk`` after the synchronizer's output falls, and
+its ``axil_clk`` side is forced on at the next falling edge of ``axil_clk``, so the
 two sides are never on together. The core reset sets the gate enable at the same
 time. From any start state the switch therefore selects ``axil_clk`` and the gate
-is open from the fourth rising edge of ``clk`` after ``rst_n`` falls, well inside
-the minimum length of ``rst_n``. The register clock then gives its first edge at
-the third rising edge of ``axil_clk``, and the register domain is clear at the
-sixth, inside the minimum length of ``axil_rst_n``.
+is open from the fifth rising edge of ``clk`` after ``rst_n`` falls at the latest,
+well inside the minimum length of ``rst_n``. The register clock then gives its
+first edge at the third rising edge of ``axil_clk``, and the register domain is
+clear at the sixth, inside the minimum length of ``axil_rst_n``.
 
 Each minimum length covers every stage that the reset must clear. It is derived
 below.
@@ -868,10 +866,40 @@ SLVT                     at most 25% of cells at each level      Requirement
 =======================  ======================================  ================================================
 
 The throughput is measured in the testbench's sustained run, with every tile on
-full batches and one new entry for each claimed one (FIGURE headers_per_kcycle,
-with FIGURE batch_headers giving B). The same run gives the activity for the
+full batches, each list near 1,020 entries, each header taking its tile's oldest
+entry, and one new entry for each claimed one (FIGURE headers_per_kcycle, with
+FIGURE batch_headers giving B). The same run gives the activity for the
 full-load power. Each bank counts as 8 mW in both IR workloads, added to the bank
 view's own power, which is conservative.
+
+While ``m_res_tready`` is high, the wait of a header for its result is bounded.
+The header finds at most two batches of its tile ahead of it (the active batch and
+a full gather buffer), and each of the three batches takes at most a batch period,
+the head's advance before its grant, one withdraw and the wait for the previous
+batch's results. A wait in the skid buffer behind a header of another tile ends
+within that tile's batch, while the header's own tile goes on with the batches
+ahead, so it adds no term. The terms at B = 24 are listed below.
+
+========================  ======  ==========================================================
+Term                      Cycles  Derivation
+========================  ======  ==========================================================
+Header ingress            3       Handshake to the tile's ``hdr_*`` pins (section 3)
+Batch period              323     Budget table above, for a list of 1,024 entries read at
+                                  four per cycle
+Head's advance            256     One word per cycle before the grant, at most every word
+                                  of the bank
+Withdraw                  2       The read-modify-write of the one withdraw that a waiting
+                                  batch allows in its gap (section 2.3)
+Previous batch's results  112     8 (B - 10), until at most 10 of them are unsent, counted
+                                  in full whichever step of the batch is held for them
+Three batches             2,079   3 x (323 + 256 + 2 + 112)
+Results of its own batch  192     8 B. The round robin grants each of the eight tiles once
+                                  in eight cycles, and the merge buffer passes one beat a
+                                  cycle
+Store to ``m_res``        4       Result store, result register, merge buffer and transfer
+                                  (section 3)
+Total                     2,278   Taken as 2,300 cycles
+========================  ======  ==========================================================
 
 
 9 Protocol models

@@ -82,9 +82,8 @@ less than one TCK period.
 ----------
 
 STATUS is loaded in Capture-DR, and Update-DR leaves it unchanged. Bits 0, 1 and 7
-come from the ``clk`` domain through two-flop synchronizers on ``tap_tck``, and
-bits 2 to 6 are decoded from the SCAN_CFG update stage. Its fields are listed
-below.
+come from the ``clk`` domain, and bits 2 to 6 are decoded from the SCAN_CFG update
+stage. Its fields are listed below.
 
 =======  ======================================================================
 Bits     Meaning
@@ -99,8 +98,8 @@ Bits     Meaning
 15:8     Zero
 =======  ======================================================================
 
-The same bit tables are given in the interface specification (Waratah-TME
-Interface Specification, section 8).
+The same bit tables, and the capture timing of bits 0, 1 and 7, are given in the
+interface specification (Waratah-TME Interface Specification, section 8).
 
 
 2 Shift and capture sequence
