@@ -628,7 +628,7 @@ Port                 Dir  Width  Edge          Description
 ``ent_data``         in   256    notch, vert.  List word from the bank's output pins
 ``ent_pos``          in   10     notch, vert.  Bits 11:2 of the posting index of lane 0
 ``ent_last``         in   1      notch, vert.  Final word of the scan
-``ent_last_ready``   out  1      notch, vert.  At most 10 results of earlier batches wait
+``ent_last_ready``   out  1      notch, vert.  At most 10 earlier results wait, or one is held
 ``claim_valid``      out  1      notch, hor.   Claim valid
 ``claim_ready``      in   1      notch, hor.   Claim ready
 ``claim_slot``       out  10     notch, hor.   Claimed slot
@@ -660,8 +660,10 @@ The tile and the top's bank controller work through the following sequence.
    words while a whole word is appended. The final word is read only while
    ``ent_last_ready`` is high, so a short scan after a full batch waits until at
    most 10 of that batch's results have not left the tile. This keeps the first
-   result within 22 cycles of the final read address. The tile loads its stage 0
-   only when ``ent_valid`` is high.
+   result within 22 cycles of the final read address. ``ent_last_ready`` is also
+   high while a result of the tile waits on a low ``res_ready``, so a held result
+   stream never holds a scan, and withdraws run behind it. The tile loads its
+   stage 0 only when ``ent_valid`` is high.
 5. As each match stage becomes final, the tile copies its four outcomes into the
    result store and sends a claim on ``claim_*`` for each matched header, in
    arrival order. ``claim_pending`` falls once the last claim has been accepted,

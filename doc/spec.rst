@@ -121,10 +121,12 @@ the following steps.
 
 The next batch is swapped in once the active batch is stored and its claims are
 out, so it is scanned while the previous batch's results drain. The store takes a
-new batch only after the last result of the previous one has left it. A held
-result stream therefore stops a tile with one batch in the store, one in the array
-and a full gather buffer. Batches fill under load, and a lone header waits one
-scan.
+new batch only after the last result of the previous one has left it. The scan's
+final read waits while more than 10 of those results are unsent, but never while a
+result waits on a low ``res_ready``. A held result stream therefore stops a tile
+with one batch in the store, one scanned batch in the array and a full gather
+buffer, with no scan open, so withdraws go on. Batches fill under load, and a lone
+header waits one scan.
 
 Before the store was built, a tile kept its active batch until its last result had
 passed the shared result merge, about 130 cycles per batch, and the sustained run

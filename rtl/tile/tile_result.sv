@@ -50,6 +50,7 @@ module tile_result
   logic                            result_final;
   logic                            result_load;
   logic                            waiting_next;
+  logic                            result_stalled;
   logic [BATCH_BITS-1:0]           unsent;
   logic [BATCH_BITS-1:0]           unsent_next;
 
@@ -139,7 +140,12 @@ module tile_result
   // LAST_READ_RESULTS results of the previous batch have not left, because
   // the scanned batch enters the store only behind them. A batch that
   // already owns the store never holds its own scan.
-  assign waiting_next = clear | (batch_waiting & ~store_open);
+  //
+  // The hold ends while a result waits on a low res_ready. The first-result
+  // bound does not apply then, and a scan held through a stopped result
+  // stream would keep every withdraw of the tile off.
+  assign result_stalled = res_valid & ~res_ready;
+  assign waiting_next   = clear | (batch_waiting & ~store_open);
   assign unsent_next  = unsent
                         + (store_open ? active_count : BATCH_BITS'(0))
                         - BATCH_BITS'(res_valid & res_ready);
@@ -150,7 +156,8 @@ module tile_result
       ent_last_ready <= 1'b0;
     end else begin
       unsent         <= unsent_next;
-      ent_last_ready <= ~waiting_next | (unsent_next <= BATCH_BITS'(LAST_READ_RESULTS));
+      ent_last_ready <= ~waiting_next | (unsent_next <= BATCH_BITS'(LAST_READ_RESULTS))
+                        | result_stalled;
     end
   end
 
