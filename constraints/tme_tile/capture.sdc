@@ -49,10 +49,20 @@ set_load 4 [all_outputs]
 #   input from the bank (ent_data)                          290 ps
 #
 #   spine wire                                              150 ps
-#   top logic ahead of its register (merge, claim queue)    120 ps
+#   top logic ahead of its register (claim queue)           120 ps
 #   top register setup                                       30 ps
 #   skew                                                     30 ps
 #   output into the top                                     330 ps
+#
+#   spine wire, farthest tile to the result merge           150 ps
+#   round robin of eight tile valids, as mapped             310 ps
+#   top register setup, uncertainty and derate              110 ps
+#   skew                                                     30 ps
+#   result output into the top                              600 ps
+#
+# The round robin took nine levels, 310 ps at SS, from a tile valid to the
+# arbiter's registers in run 16 of the top, against 120 ps in the line above,
+# while the tile's result outputs left 192 ps of their 330 ps unused.
 #
 # Minimum delays are 0, so the top keeps its own hold margin on every path
 # that crosses the edge.
@@ -71,9 +81,11 @@ set_input_delay {*}$outside -min 0 $header_in
 set_output_delay {*}$outside -max 330 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
-# result interface
+# result interface: the result merge takes 600 ps outside the tile, as in
+# func, because capture runs the same paths at the full clock
+set result_outside 600
 set result_out [get_ports {res_valid res_match res_slot[*] res_seq[*] res_horizon[*]}]
-set_output_delay {*}$outside -max 330 $result_out
+set_output_delay {*}$outside -max $result_outside $result_out
 set_output_delay {*}$outside -min 0 $result_out
 set_input_delay {*}$outside -max 270 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
