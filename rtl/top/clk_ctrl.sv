@@ -169,8 +169,9 @@ module clk_ctrl
   //
   // The switch takes the rst_n port through its own synchronizer on the
   // ungated axil_clk rather than core_rst_n, whose register sits on the
-  // delayed root-domain clock. It then selects axil_clk at the fourth clk edge
-  // of a reset from any start state, in time for the register domain's reset.
+  // delayed root-domain clock. From any start state it then selects axil_clk
+  // from the fifth rising clk edge after rst_n falls at the latest, in time
+  // for the register domain's reset.
   tme_clk_switch u_axil_switch (
     .clk_a    (axil_clk),
     .clk_b    (clk),
