@@ -425,9 +425,13 @@ The scan enable is registered in ``clk_ctrl`` (se = ``scan_en`` and scan_mode) a
 fans out to every scanned flop. Whenever se changes, every top and tile gate closes
 for a quiet window of 8 ``clk`` cycles. In that time se settles at every flop and
 the clock switch changes over, and the paths from the se register are timed as
-multicycle paths for that reason. An assertion checks that no gated clock
-edge falls within the window. After the window, shift restarts at phase 0, and
-capture passes ``clk``.
+multicycle paths of 8 cycles for that reason, with hold on the launch edge. An
+assertion checks that no gated clock edge falls within the window. The capture mode
+leaves ``scan_en`` and se free, because the tester starts each change into shift
+from capture, so sign-off times the port against its budget into se, the
+quiet-window counter and the gate enable registers, and the se distribution as those
+multicycle paths. Func and shift hold both constant. After the window, shift
+restarts at phase 0, and capture passes ``clk``.
 
 4.1 Clock tree
 --------------

@@ -21,20 +21,16 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Capture: scan_mode is high and the scan enable port low, so every gate
-# passes clk and the register domain keeps axil_clk.
-set_case_analysis 0 [get_ports scan_en]
+# Capture: scan_mode is high, so every gate passes clk and the register
+# domain keeps axil_clk. The scan enable port is left free, because the
+# tester starts each change into shift from this mode, and its path into
+# se, the quiet-window counter and the gate enable registers is timed
+# against the port's budget.
 
 # scan_mode, the SCAN_CFG bit after its synchronizer in clk_ctrl, is high.
 # Case analysis on the TAP register would not pass the synchronizer flops,
 # so the value is set on the synchronized register's inverted output.
 set_case_analysis 0 [get_pins {scan_mode$_DFF_P_/QN}]
-
-# se is scan_en and scan_mode registered on clk, so the port's value does
-# not pass the register by itself. It is low in this mode. The value is set
-# on the register's inverted output, since repair renames the nets behind
-# it.
-set_case_analysis 1 [get_pins {se$_SDFF_PN0_/QN}]
 
 # The register clock switch settles on axil_clk while se is low: a_on high,
 # b_on low. Its select flops hold these values outside the quiet window,
@@ -77,6 +73,25 @@ set_output_delay {*}$outside -min 0   $stream_out
 
 set_input_delay  {*}$outside -max 445 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Scan enable distribution (clk)
+# ----------------------------------------------------------------------------
+
+# se, the registered scan_en and scan_mode, is free in this mode. It changes
+# only with every gate closed for the 8-cycle quiet window, which the
+# quiet_window assertion of clk_ctrl checks in every testbench run, so its
+# fanout to the scan enables and the banks' chip enables is a multicycle
+# path. Hold stays on the launch edge. Both counts are in cycles of clk, the
+# launching clock, also toward the register domain's flops on axil_clk.
+set se_register [get_cells {se$_SDFF_PN0_}]
+set_multicycle_path -setup -start 8 -from $se_register
+set_multicycle_path -hold -start 7 -from $se_register
+
+# The register clock switch samples se in a two-flop synchronizer on each
+# of its clocks, whose output is gated off for the quiet window, so the
+# first stages are timed as the synchronizer inputs they are.
+set_false_path -to [get_pins {u_clk_ctrl.u_axil_switch.a_meta*/D u_clk_ctrl.u_axil_switch.b_meta*/D}]
 
 # ----------------------------------------------------------------------------
 # Scan ports (clk)

@@ -7,14 +7,14 @@ source constraints/tme_top/func.sdc
 # The flow times and buffers the scan enable distribution, so the registered
 # se is left free here. Held by case analysis, se would reach every scan flop
 # unbuffered, and its slew would spoil the paths beside it.
-#
-# scan_en and the synchronized scan_mode stay held as in every mode, since
-# no mode times their paths. Left free, they timed the port's path through
-# clk_ctrl's quiet-window logic to the gate enable registers beside the tile
-# gates, which see the edge at the root of the tree, some 600 ps ahead of
-# the flops that the port's budget counts from (-411.1 ps in the clock tree
-# trial of run 9), and repair worked on a path that sign-off never reads.
 unset_case_analysis [get_pins {se$_SDFF_PN0_/QN}]
+
+# scan_en and the synchronized scan_mode are free as in capture, so the
+# port's path through clk_ctrl into se, the quiet-window counter and the
+# gate enable registers is repaired against the port's budget, and the
+# scan_mode register's three loads get their slew repaired.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins {scan_mode$_DFF_P_/QN}]
 
 # The tiles' pins carry no slew limit, so long nets to them, such as the
 # scan inputs from the east edge to tiles 0 and 4, would stay unbuffered.

@@ -4,7 +4,6 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
-source flow/tme_top/repair.tcl
 read_db $build_dir/place/tme_top.odb
 read_sdc constraints/tme_top/flow.sdc
 set_parasitic_estimates
@@ -114,7 +113,7 @@ detailed_placement
 # domain's, is buffered again toward it, and the gates' enables toward their
 # leaf copies.
 estimate_parasitics -placement
-repair_design_free
+repair_design
 detailed_placement
 
 # ----------------------------------------------------------------------------

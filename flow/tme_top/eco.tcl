@@ -4,7 +4,6 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
-source flow/tme_top/repair.tcl
 
 # Two rounds. The first repairs the routed database and routes it again; the
 # second extracts those wires, trims the banks' clocks and repairs again. In
@@ -460,7 +459,7 @@ proc report_tile_pin_reach {} {
 # tile output 7.8 ps worse than the tile's view did (run 19's final layout,
 # u_tile7/claim_pending into u_bank_ctrl7.scan_end[3], +4.9 ps in the view),
 # since the view leaves out the derate of the tile's own clock path.
-repair_design_free -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 legalize_changes
 buffer_far_tile_pins
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100

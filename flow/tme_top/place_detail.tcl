@@ -4,7 +4,6 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
-source flow/tme_top/repair.tcl
 read_db $build_dir/place/global.odb
 read_sdc constraints/tme_top/flow.sdc
 set_parasitic_estimates
@@ -24,7 +23,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design_free
+repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"

@@ -4,7 +4,6 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
-source flow/tme_top/repair.tcl
 read_db $build_dir/cts/tme_top.odb
 read_flow_constraints
 set_parasitic_estimates
@@ -47,7 +46,7 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_top_stage grt_before_repair
 
-repair_design_free -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_design.rpt

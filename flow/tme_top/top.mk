@@ -12,7 +12,6 @@ TOP_RTL     := $(wildcard rtl/*.sv rtl/lib/*.sv rtl/top/*.sv) rtl/tile/tme_tile.
 TOP_SDC     := $(wildcard constraints/tme_top/*.sdc)
 TOP_SETUP   := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/setup.tcl flow/common/kit.tcl flow/common/corners.tcl
 TOP_REPORT  := $(TOP_FLOW)/report.tcl
-TOP_REPAIR  := $(TOP_FLOW)/repair.tcl
 TOP_VIEWS   := $(TILE_VIEWS)/tme_tile.lef $(foreach corner,SS FF,$(TILE_VIEWS)/tme_tile_$(corner).lib)
 
 # Pinned only where the CPUs exist, since CI machines may have fewer.
@@ -76,7 +75,7 @@ $(TOP_DIR)/place/global.odb: $(TOP_DIR)/pdn/tme_top.odb $(STAMPS)/top-global.sha
 
 # The placed top is repaired in func, then in shift by a session of its own,
 # which rewrites the placed database; a failed shift session removes it.
-$(STAMPS)/top-place.sha: STAMP_FILES = $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/place_shift.tcl $(TOP_REPAIR) \
+$(STAMPS)/top-place.sha: STAMP_FILES = $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/place_shift.tcl \
                                        $(TOP_REPORT)
 $(TOP_DIR)/place/tme_top.odb: $(TOP_DIR)/place/global.odb $(STAMPS)/top-place.sha
 	$(TOP_RUN) $(TOP_FLOW)/place_detail.tcl > $(TOP_LOGS)/place_detail.log 2>&1 \
@@ -85,13 +84,13 @@ $(TOP_DIR)/place/tme_top.odb: $(TOP_DIR)/place/global.odb $(STAMPS)/top-place.sh
 	    || { rm -f $@; tail -20 $(TOP_LOGS)/place_shift.log; exit 1; }
 	@cat $(TOP_DIR)/reports/place/place_summary.txt $(TOP_DIR)/reports/place/place_shift_summary.txt
 
-$(STAMPS)/top-cts.sha: STAMP_FILES = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/gate_split.tcl $(TOP_REPAIR) $(TOP_REPORT)
+$(STAMPS)/top-cts.sha: STAMP_FILES = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/gate_split.tcl $(TOP_REPORT)
 $(TOP_DIR)/cts/tme_top.odb: $(TOP_DIR)/place/tme_top.odb $(STAMPS)/top-cts.sha
 	$(TOP_RUN) $(TOP_FLOW)/clock.tcl > $(TOP_LOGS)/cts.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/cts.log; exit 1; }
 	@cat $(TOP_DIR)/reports/cts/cts_summary.txt $(TOP_DIR)/reports/cts/tile_clocks.txt
 
-$(STAMPS)/top-grt.sha: STAMP_FILES = $(TOP_FLOW)/route_global.tcl $(TOP_REPAIR) $(TOP_REPORT)
+$(STAMPS)/top-grt.sha: STAMP_FILES = $(TOP_FLOW)/route_global.tcl $(TOP_REPORT)
 $(TOP_DIR)/route/grt.odb: $(TOP_DIR)/cts/tme_top.odb $(STAMPS)/top-grt.sha
 	$(TOP_RUN) $(TOP_FLOW)/route_global.tcl > $(TOP_LOGS)/route_global.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/route_global.log; exit 1; }
@@ -104,7 +103,7 @@ $(TOP_DIR)/route/tme_top.odb: $(TOP_DIR)/route/grt.odb $(STAMPS)/top-route.sha
 	    || { tail -20 $(TOP_LOGS)/route_detail.log; exit 1; }
 	@grep -E "DRT-0199|Number of violations" $(TOP_LOGS)/route_detail.log | tail -2
 
-$(STAMPS)/top-eco.sha: STAMP_FILES = $(TOP_FLOW)/eco.tcl $(TOP_REPAIR) $(TOP_REPORT)
+$(STAMPS)/top-eco.sha: STAMP_FILES = $(TOP_FLOW)/eco.tcl $(TOP_REPORT)
 $(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/tme_top.odb $(STAMPS)/top-eco.sha
 	$(TOP_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/eco.log; exit 1; }
