@@ -421,17 +421,18 @@ clock, and adjacent groups are one core period apart. The clock switch gives the
 register domain the phase-0 shift clock, because its flops are on the top's own
 chains.
 
-The scan enable is registered in ``clk_ctrl`` (se = ``scan_en`` and scan_mode) and
-fans out to every scanned flop. Whenever se changes, every top and tile gate closes
-for a quiet window of 8 ``clk`` cycles. In that time se settles at every flop and
-the clock switch changes over, and the paths from the se register are timed as
-multicycle paths of 8 cycles for that reason, with hold on the launch edge. An
-assertion checks that no gated clock edge falls within the window. The capture mode
-leaves ``scan_en`` and se free, because the tester starts each change into shift
-from capture, so sign-off times the port against its budget into se, the
-quiet-window counter and the gate enable registers, and the se distribution as those
-multicycle paths. Func and shift hold both constant. After the window, shift
-restarts at phase 0, and capture passes ``clk``.
+The scan enable is registered twice in ``clk_ctrl``, the port alone and then se =
+``scan_en`` and scan_mode, and se fans out to every scanned flop. Whenever se
+changes, every top and tile gate closes for a quiet window of 8 ``clk`` cycles. In
+that time se settles at every flop and the clock switch changes over, and the paths
+from the se register are timed as multicycle paths of 8 cycles for that reason,
+with hold on the launch edge. An assertion checks that no gated clock edge falls
+within the window. The capture mode leaves ``scan_en`` and se free, because the
+tester starts each change into shift from capture, so sign-off times the port
+against its budget into its register, and that register's paths into se, the
+quiet-window counter and the gate enable registers in one cycle, and the se
+distribution as those multicycle paths. Func and shift hold both constant. After
+the window, shift restarts at phase 0, and capture passes ``clk``.
 
 4.1 Clock tree
 --------------

@@ -137,17 +137,18 @@ sampled low again.
 
 1. With ``scan_en`` low, load SCAN_CFG with scan_mode 1 and the phase setting. The
    design is then in capture mode, in which every clock gate passes ``clk``.
-2. Raise ``scan_en``. The internal scan enable se rises at edge k, which still
-   clocks every flop as a capture edge. Edges k + 1 to k + 8 are the quiet window,
-   in which every gate stays closed while se settles and the register domain's
-   clock switch changes over.
-3. Shift. A group whose phase is p shifts at edges k + 9 + p + 4n, and the top's
+2. Raise ``scan_en``. The block registers the port at edge k, and the internal
+   scan enable se rises at edge k + 1. Edges k and k + 1 still clock every flop as
+   capture edges. Edges k + 2 to k + 9 are the quiet window, in which every gate
+   stays closed while se settles and the register domain's clock switch changes
+   over.
+3. Shift. A group whose phase is p shifts at edges k + 10 + p + 4n, and the top's
    own flops shift with phase 0.
-4. Lower ``scan_en`` to capture. Edge j is still a shift edge for the phase that
-   it falls in. Edges j + 1 to j + 8 are quiet, and every gate passes ``clk`` from
-   edge j + 9 on. The capture pulses run up to and including the edge at which
-   ``scan_en`` is sampled high again, so n pulses need ``scan_en`` sampled low for
-   n + 8 edges, counted from edge j.
+4. Lower ``scan_en`` to capture. Edges j and j + 1 are still shift edges for the
+   phases that they fall in. Edges j + 2 to j + 9 are quiet, and every gate passes
+   ``clk`` from edge j + 10 on. The capture pulses run up to and including the edge
+   after the one at which ``scan_en`` is sampled high again, so n pulses need
+   ``scan_en`` sampled low for n + 8 edges, counted from edge j.
 5. Raise ``scan_en`` to unload, with the same window as in step 2.
 6. Leave test mode by loading scan_mode 0 or by pulsing ``tap_trst_n``, and reset the
    core and register domains before functional use.

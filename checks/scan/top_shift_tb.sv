@@ -239,11 +239,12 @@ module top_shift_tb;
       failures = 1;
     end
 
-    // The first gated edge after se rises comes one cycle after the quiet
-    // window, and it belongs to phase 0.
+    // scan_en is registered at the first edge and se rises at the second.
+    // The first gated edge comes one cycle after the quiet window, and it
+    // belongs to phase 0.
     @(negedge clk);
     scan_en = 1'b1;
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     repeat (QUIET + 1) @(posedge clk);
 
     // scan_in changes a quarter clk period after each phase-0 edge, while the

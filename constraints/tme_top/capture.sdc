@@ -23,9 +23,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Capture: scan_mode is high, so every gate passes clk and the register
 # domain keeps axil_clk. The scan enable port is left free, because the
-# tester starts each change into shift from this mode, and its path into
-# se, the quiet-window counter and the gate enable registers is timed
-# against the port's budget.
+# tester starts each change into shift from this mode, so its path into its
+# register is timed against the port's budget, and that register's paths
+# into se, the quiet-window counter and the gate enable registers in one
+# cycle.
 
 # scan_mode, the SCAN_CFG bit after its synchronizer in clk_ctrl, is high.
 # Case analysis on the TAP register would not pass the synchronizer flops,

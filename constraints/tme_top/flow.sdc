@@ -10,9 +10,9 @@ source constraints/tme_top/func.sdc
 unset_case_analysis [get_pins {se$_SDFF_PN0_/QN}]
 
 # scan_en and the synchronized scan_mode are free as in capture, so the
-# port's path through clk_ctrl into se, the quiet-window counter and the
-# gate enable registers is repaired against the port's budget, and the
-# scan_mode register's three loads get their slew repaired.
+# port's register and its paths into se, the quiet-window counter and the
+# gate enable registers are repaired as sign-off times them, and the
+# scan_mode register's loads get their slew repaired.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins {scan_mode$_DFF_P_/QN}]
 

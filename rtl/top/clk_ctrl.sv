@@ -27,6 +27,7 @@ module clk_ctrl
   logic [TILES-1:0][1:0]   phase_setting;
   logic [TILES-1:0][1:0]   tile_phase;
 
+  logic                    scan_en_sampled;
   logic                    se_next;
   logic                    se_change;
   logic                    quiet_next;
@@ -70,7 +71,19 @@ module clk_ctrl
   // Scan enable and quiet window
   // ==========================================================================
 
-  assign se_next    = scan_en & scan_mode;
+  // The port is registered ahead of any logic. Its budget counts from the
+  // flops' mean clock arrival, and its path through the quiet-window logic to
+  // the enable registers beside the tile gates missed setup by up to 282 ps
+  // at SS after the clock tree (top run 21).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_en_sampled <= 1'b0;
+    end else begin
+      scan_en_sampled <= scan_en;
+    end
+  end
+
+  assign se_next    = scan_en_sampled & scan_mode;
   assign se_change  = se_next ^ se;
   assign quiet_next = se_change | (quiet_count != 3'd0);
 
