@@ -1820,12 +1820,13 @@ module tme_tb;
     else note($sformatf("tile %0d batch trial at distance %0d: split", tile, distance));
   endtask
 
-  // A tile issues a scan's final read address only while its result store
-  // holds at most STORE_HOLD results that have not left. STORE_TO_PORT is
-  // the most cycles from a result leaving the store to its m_res transfer
-  // with m_res_tready high and no other tile waiting: the result register
-  // and the merge's two cycles, plus the three register stages that the
-  // layout may add.
+  // With m_res_tready high, a tile issues a scan's final read address only
+  // while at most STORE_HOLD results of the stored batch have not left. The
+  // hold ends while the tile's result register waits on a low res_ready.
+  // STORE_TO_PORT is the most cycles from a result leaving the store to its
+  // m_res transfer with m_res_tready high and no other tile waiting: the
+  // result register and the merge's two cycles, plus the three register
+  // stages that the layout may add.
   localparam int STORE_HOLD    = 10;
   localparam int STORE_TO_PORT = 6;
 
@@ -1941,9 +1942,9 @@ module tme_tb;
   endtask
 
   // With m_res held, a batch that waits for the store behind a short batch
-  // still reads its final word, because at most STORE_HOLD results of the
-  // short batch remain in the tile. Its claim of lane 0 leaves the head word
-  // all holes, so the head moves while m_res is still held.
+  // reads its final word, since at most STORE_HOLD results of the short
+  // batch remain in the tile. Its claim of lane 0 leaves the head word all
+  // holes, so the head moves while m_res is still held.
   localparam int SHORT_BATCH = 8;
   localparam int CLAIM_WAIT  = 400;
 
@@ -1970,11 +1971,11 @@ module tme_tb;
   endtask
 
   // With m_res held, a batch that waits for the store behind more than
-  // STORE_HOLD unsent results must not read its final word, so its claim
-  // of lane 0 cannot move the head. A full batch of misses gathers behind a
-  // lone miss that scans a long list, and then fills the store. Once
-  // batch + 1 - STORE_HOLD results have left, at most STORE_HOLD remain in
-  // the tile, whatever the merge buffers, and the final read must follow.
+  // STORE_HOLD unsent results still reads its final word, because the hold
+  // ends while the tile's result register waits on a low res_ready. A full
+  // batch of misses gathers behind a lone miss that scans a long list and
+  // then fills the store. The claim of lane 0 by the batch behind it must
+  // move the head while m_res is still held.
   task automatic held_final_read_case(input int tile, input int batch);
     logic [31:0] seq_claim;
     longint      start;
@@ -1985,33 +1986,25 @@ module tme_tb;
     // lone miss, full batch, then the claiming header
     claim_behind_misses(tile, batch, LONE_GAP, LONE_GAP + batch, seq_claim);
 
-    // final read held
+    // final read with m_res held
     watch_head(tile, CLAIM_WAIT, head);
-    if (head != 0) begin
-      fail($sformatf("tile %0d: head moved to %0d with %0d results held, so the final read was not held",
-                     tile, head, batch + 1));
+    if (head != 4) begin
+      fail($sformatf("tile %0d: head at %0d with %0d results held %0d cycles after the claiming header, expected 4",
+                     tile, head, batch + 1, cycle - header_cycle_by_seq[seq_claim]));
     end else begin
-      // final read once STORE_HOLD remain
-      ready_budget = batch + 1 - STORE_HOLD;
-      ready_mode   = READY_COUNTED;
-      start        = cycle;
-      while (ready_budget > 0 && cycle - start < 200) wait_drive();
-      if (ready_budget > 0) fail($sformatf("tile %0d: %0d held results did not leave", tile, ready_budget));
-      start = cycle;
-      watch_head(tile, CLAIM_WAIT, head);
-      if (head != 4) begin
-        fail($sformatf("tile %0d: head at %0d with %0d results left in the tile, expected 4", tile, head, STORE_HOLD));
-      end else if (cycle - start > LONE_SCAN_WORDS) begin
-        fail($sformatf("tile %0d: head moved %0d cycles after the release, so the claiming batch had not reached its final read",
-                       tile, cycle - start));
-      end else begin
-        note($sformatf("tile %0d: head held at 0 behind %0d results, moved %0d cycles after %0d of them left",
-                       tile, batch + 1, cycle - start, batch + 1 - STORE_HOLD));
-      end
+      note($sformatf("tile %0d: claim behind %0d held results moved the head %0d cycles after its header",
+                     tile, batch + 1, cycle - header_cycle_by_seq[seq_claim]));
     end
 
+    // partial release, then the rest
+    ready_budget = batch + 1 - STORE_HOLD;
+    ready_mode   = READY_COUNTED;
+    start        = cycle;
+    while (ready_budget > 0 && cycle - start < 200) wait_drive();
+    if (ready_budget > 0) fail($sformatf("tile %0d: %0d held results did not leave", tile, ready_budget));
     ready_mode = READY_ALWAYS;
     wait_result_of(seq_claim, 2000);
+    expect_result(seq_claim, 1'b1, 0, 4 * LONE_SCAN_WORDS + 4);
   endtask
 
   task automatic test_latency();
@@ -2840,12 +2833,20 @@ module tme_tb;
 
   // The probe entry sits in the word before the scan's last word, which
   // holds one filler. The two probe headers join a short batch behind a
-  // full batch of misses, and m_res takes one beat in ten, so the final
-  // read waits while the result store drains. Reading any earlier word
-  // again would give the probe entry to the second header as well.
+  // full batch of misses. Results leave one at a time until the stalled
+  // header enters, so the full batch is scanned while it waits for the
+  // store. m_res then runs freely, because a waiting result register would
+  // end the hold. The short batch is granted as the full batch enters the
+  // store, and its final read waits while that batch drains. Reading any
+  // earlier word again would give the probe entry to the second header as
+  // well.
+  localparam int PROBE_STEP   = 40;
+  localparam int PROBE_SETTLE = 80;
+
   task automatic probe_scan_end(input int last_word);
     logic [31:0] seq_first;
     logic [31:0] seq_second;
+    longint      start;
     int          position;
     advance_lists(4 * (last_word - 1) + 1);
     for (int t = 0; t < TILES; t++) begin
@@ -2862,12 +2863,21 @@ module tme_tb;
       seq_second = take_seq();
       push_header(probe_key(t), seq_first, 0);
       push_header(probe_key(t), seq_second, 0);
-      ready_percent = 10;
-      ready_mode    = READY_RANDOM;
+
+      // one result at a time until the stalled header is taken
+      ready_mode = READY_COUNTED;
+      start      = cycle;
+      while (header_queue.size() == 2 && cycle - start < 2000) begin
+        ready_budget = 1;
+        wait_cycles(PROBE_STEP);
+      end
+      if (header_queue.size() == 2) fail($sformatf("tile %0d: stalled header not taken with results leaving one at a time", t));
       wait_streams_idle(500);
+
+      // full batch scanned, then m_res runs
+      wait_cycles(PROBE_SETTLE);
+      ready_mode = READY_ALWAYS;
       wait_results(5000);
-      ready_mode    = READY_ALWAYS;
-      ready_percent = 70;
       expect_result(seq_first, 1'b1, position % SLOTS, (position + 4) % POS_RANGE);
       expect_result(seq_second, 1'b0, 0, (position + 4) % POS_RANGE);
     end
@@ -3772,6 +3782,174 @@ module tme_tb;
     csr_withdraw_gap();
     withdraw_slot_reuse();
     withdraw_held_results();
+    withdraw_held_stream();
+  endtask
+
+  // ==========================================================================
+  // Withdraws with the result stream held
+  // ==========================================================================
+
+  localparam int HELD_LIST      = 400;
+  localparam int HELD_LATE      = 600;
+  localparam int HELD_GAP       = 300;
+  localparam int HELD_SHORT_RUN = 256;
+  localparam int HELD_STUCK     = 2000;
+
+  // A tile that waits behind held results has no scan running and no grant
+  // owed, so a withdraw waits at most for its append queue and one
+  // read-modify-write. The bound adds the command crossing and the polls.
+  localparam int HELD_DONE_CYCLES = 64;
+
+  // Even headers claim entries spread over the list and odd ones miss.
+  function automatic logic [63:0] held_header_key(int tile, int number);
+    return (number % 2 == 0) ? latency_key(tile, 8 * number + 3) : miss_key(tile);
+  endfunction
+
+  task automatic held_list(input int tile);
+    fresh_lists();
+    for (int i = 0; i < HELD_LIST; i++) push_entry(latency_key(tile, i), 0);
+    wait_streams_idle(4 * HELD_LIST);
+    wait_cycles(30);
+  endtask
+
+  // A withdraw still busy HELD_DONE_CYCLES after its write response is left
+  // to the caller, with done low.
+  task automatic held_withdraw(input int tile, input int slot, inout int worst, output logic done);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    longint      written;
+    axil_write(REG_WITHDRAW, {19'h0, 3'(tile), 10'(slot)}, 4'h3, 0, 0, resp);
+    expect_response($sformatf("WITHDRAW of tile %0d slot %0d with m_res held", tile, slot), resp, RESP_OKAY);
+    written = axil_b_cycle;
+    do begin
+      reg_read(REG_WITHDRAW_STATUS, status);
+    end while (status[0] && axil_r_cycle - written < HELD_DONE_CYCLES);
+    done = !status[0];
+    if (!done) begin
+      fail($sformatf("tile %0d: withdraw of slot %0d still busy %0d cycles after its write with m_res held, WITHDRAW_STATUS %h",
+                     tile, slot, axil_r_cycle - written, status));
+      return;
+    end
+    if (axil_r_cycle - written > worst) worst = int'(axil_r_cycle - written);
+    withdraw_end(tile, slot);
+  endtask
+
+  // Live entries of the list go first. Entries posted while held follow,
+  // every second one withdrawn, and the rest are withdrawn slots again.
+  task automatic held_withdraws(input int tile, input int count);
+    int          worst;
+    int          total;
+    int          live;
+    int          slot;
+    int          first_late;
+    int          withdrawn_q [$];
+    logic        done;
+    logic [31:0] status;
+    longint      start;
+
+    worst = 0;
+    total = 0;
+    live  = 0;
+    done  = 1'b1;
+
+    // live entries of the list
+    for (int p = model_head[tile]; p < model_posted[tile] && total < count && done; p++) begin
+      if (model_state[tile][p % POS_RANGE] == SLOT_LIVE) begin
+        slot = p % SLOTS;
+        held_withdraw(tile, slot, worst, done);
+        if (done && model_withdraw_live) live++;
+        withdrawn_q.push_back(slot);
+        total++;
+      end
+    end
+
+    // late entries past every waiting horizon
+    if (total < count && done) begin
+      first_late = model_posted[tile];
+      for (int i = 0; i < HELD_LATE; i++) push_entry(miss_key(tile), 0);
+      wait_entries_idle(4 * HELD_LATE);
+      for (int p = first_late; p < model_posted[tile] && total < count && done; p += 2) begin
+        slot = p % SLOTS;
+        held_withdraw(tile, slot, worst, done);
+        if (done && model_withdraw_live) live++;
+        withdrawn_q.push_back(slot);
+        total++;
+      end
+    end
+
+    // withdrawn slots and the next free slot
+    for (int i = 0; total < count && done; i++) begin
+      slot = (total == count - 1) ? model_posted[tile] % SLOTS : withdrawn_q[i % withdrawn_q.size()];
+      held_withdraw(tile, slot, worst, done);
+      if (done && model_withdraw_live) live++;
+      total++;
+    end
+
+    if (done) begin
+      note($sformatf("tile %0d: %0d withdraws with m_res held, %0d of them live, each done within %0d cycles of its write response",
+                     tile, total, live, worst));
+      return;
+    end
+
+    // stuck withdraw
+    start = cycle;
+    do begin
+      reg_read(REG_WITHDRAW_STATUS, status);
+    end while (status[0] && cycle - start < HELD_STUCK);
+    if (status[0]) begin
+      note($sformatf("tile %0d: withdraw %0d of %0d still busy %0d cycles after its write, m_res held all along",
+                     tile, total, count, cycle - axil_b_cycle));
+    end
+    ready_mode = READY_ALWAYS;
+    start      = cycle;
+    withdraw_end(tile, slot);
+    note($sformatf("tile %0d: withdraw done %0d cycles after m_res_tready rose", tile, cycle - start));
+  endtask
+
+  // A lone miss scans the 100 words, the second group gathers behind it,
+  // and the third group is sent once the lone result is on the held port,
+  // so it forms a batch of its own.
+  task automatic held_case(input int tile, input int second, input int third, input int count);
+    longint start;
+
+    held_list(tile);
+    ready_mode = READY_NEVER;
+
+    // lone miss and the batch behind it
+    push_lone_miss(tile);
+    for (int k = 0; k < second; k++) push_header(held_header_key(tile, k), take_seq(), 0);
+    wait_streams_idle(200);
+
+    // third batch
+    start = cycle;
+    while (!m_res_tvalid && cycle - start < 400) wait_sample();
+    if (!m_res_tvalid) fail($sformatf("tile %0d: no result offered 400 cycles after the lone miss", tile));
+    for (int k = 0; k < third; k++) push_header(latency_key(tile, HELD_LIST - 1 - k), take_seq(), 0);
+    wait_streams_idle(200);
+
+    wait_cycles(HELD_GAP);
+    note($sformatf("tile %0d: 1, %0d and %0d headers sent with m_res held", tile, second, third));
+    held_withdraws(tile, count);
+    ready_mode = READY_ALWAYS;
+    check_model_state();
+  endtask
+
+  task automatic held_stall_case(input int tile, input int count);
+    held_list(tile);
+    stall_tile(tile);
+    wait_cycles(HELD_GAP);
+    note($sformatf("tile %0d: headers sent until s_hdr_tready fell with m_res held", tile));
+    held_withdraws(tile, count);
+    ready_mode = READY_ALWAYS;
+    check_model_state();
+  endtask
+
+  task automatic withdraw_held_stream();
+    held_case(2, 16, 1, HELD_WITHDRAWS);
+    held_case(5, 20, 1, HELD_SHORT_RUN);
+    held_case(3, 24, 1, HELD_SHORT_RUN);
+    held_case(1, 16, 4, HELD_SHORT_RUN);
+    held_stall_case(6, HELD_SHORT_RUN);
   endtask
 
   // ==========================================================================
@@ -4325,7 +4503,7 @@ module tme_tb;
       "full":      watchdog_cycles = 80000;
       "reset":     watchdog_cycles = 60000;
       "reset_all": watchdog_cycles = 160000;
-      "csr":       watchdog_cycles = 120000;
+      "csr":       watchdog_cycles = 150000;
       "tap":       watchdog_cycles = 80000;
       "shift":     watchdog_cycles = 40000;
       default: begin
