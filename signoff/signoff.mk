@@ -29,7 +29,7 @@ ci-docs:
 
 ci-bench:
 	signoff run signoff/tme_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/tme_top.ci
-	signoff run signoff/tme_tile.toml --only lock,design,bench,coverage -j 6 --out $(SIGNOFF_OUT)/tme_tile.ci
+	signoff run signoff/tme_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/tme_tile.ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
