@@ -166,6 +166,13 @@ modes     = ["func", "capture"]
 input_ns  = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# scan_en is free only in capture, where the tester starts each change into
+# shift, and it keeps its budget of 445 ps there.
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["capture"]
+input_ns = [0.0, 0.445]
+
 [[timing.port]]
 name      = ["s_axil_*"]
 modes     = ["shift"]

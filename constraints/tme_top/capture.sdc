@@ -91,8 +91,11 @@ set_multicycle_path -hold -start 7 -from $se_register
 
 # The register clock switch samples se in a two-flop synchronizer on each
 # of its clocks, whose output is gated off for the quiet window, so the
-# first stages are timed as the synchronizer inputs they are.
-set_false_path -to [get_pins {u_clk_ctrl.u_axil_switch.a_meta*/D u_clk_ctrl.u_axil_switch.b_meta*/D}]
+# first stages are held to one clk period like the other synchronizer
+# inputs, and hold is not checked on them.
+set switch_inputs [get_pins {u_clk_ctrl.u_axil_switch.a_meta*/D u_clk_ctrl.u_axil_switch.b_meta*/D}]
+set_max_delay 888.889 -ignore_clock_latency -to $switch_inputs
+set_false_path -hold -to $switch_inputs
 
 # ----------------------------------------------------------------------------
 # Scan ports (clk)
