@@ -195,8 +195,10 @@ each have a failing case.
        cycles after its final read address.
      - High
      - The final read waits while more than 10 results of earlier batches have not
-       left the tile (tile output ``ent_last_ready``). The case gave 9 cycles after.
-     - Bench +test=latency
+       left the tile (tile output ``ent_last_ready``), unless a result waits on a
+       low ``res_ready``. The case gave 9 cycles after.
+     - Bench +test=full reaches the hold. No check at the ports measures it, because
+       the bench cannot see the bank address
    * - L2
      - ``claim_pending`` falls when the last claim is accepted, so a withdraw of that
        slot could run ahead of the queued claim and report it live.

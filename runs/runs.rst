@@ -88,6 +88,14 @@ top, run 20      a019fb6  routed         -83.7     -24,779   -16.1 FF   -       
 top, run 20      9c356f0  ECO round 1    -48.1     -811      -115.4 SS  -         0    65,015 cells
 top, run 20      9c356f0  ECO round 2    -19.1     -240      +6.9 FF    -         0    65,213 cells
 top, run 20      9c356f0  final          +8.6      0         +5.0 FF    -         0    7,672 LVT
+tile, run 21     71283db  clock tree     +24.2     0         +9.7 FF    -         -    60.5% util
+tile, run 21     71283db  final          +12.3     0         +11.9 FF   -         0    36,666 cells
+tile, run 21     19cd69b  sign-off       0.0       0         +11.9 FF   -         0    27 checks pass
+top, run 21      71283db  clock tree     -282.1    -         -          -         -    stopped (g)
+top, run 21      2ce6953  placement      -2.0      -2.7      -          -         -    53,999 cells
+top, run 21      2ce6953  clock tree     -83.7     -1,191    +8.9 FF    -         -    63,067 cells
+top, run 21      2ce6953  global route   -226.8    -28,518   -11.0 FF   0         -    63,331 cells
+top, run 21      2ce6953  routed         -171.0    -26,543   -15.0 FF   -         0    seven passes
 ===============  =======  =============  ========  ========  =========  ========  ===  ============
 
 (a) Setup before repair on placement run 6; hold repair stopped at its buffer
@@ -101,7 +109,10 @@ the fourth and 2 after the fifth to the sixteenth, on the restarted route
 pass; top_run14.rst). (f) gatesim failed on the claim_covered assertion from
 random starts before the reset proper and after shift; with the assertion
 waiting for three reset edges after each shift it passes 24 of 24 run
-alone.
+alone. (g) Before repair, at ``scan_en`` into
+``u_clk_ctrl.tile_enable[0]``, the first attempt with the port free in the
+flow; the port was then registered (top_run21.rst). Tile rows give the
+flops' setup; the lockup latches read 0.0 ps, since they borrow time.
 
 The records:
 
@@ -126,3 +137,4 @@ The records:
 - Top run 19 to the final layout, the ECO stage in two rounds (top_run19.rst)
 - Top run 19b, the second ECO round again with margins at the tile inputs (top_run19b.rst)
 - Top run 20, the build from one commit, with the ECO rounds' tile input buffers (top_run20.rst)
+- Run 21, both levels on the mended sources, with the port register of scan_en (top_run21.rst)

@@ -5,18 +5,18 @@ tme_tile,bench_first_result_cycles,22
 tme_tile,bench_headers_per_kcycle,630.2
 tme_tile,bench_steady_end_ns,10480.3
 tme_tile,bench_steady_start_ns,8855.2
-tme_tile,cell_area_um2,6384.98
+tme_tile,cell_area_um2,6289.05
 tme_tile,core_area_um2,15217.7
 tme_tile,die_area_um2,15300
 tme_tile,excepted_endpoints,0
 tme_tile,exceptions,3
-tme_tile,hold_slack_ns,0.011923
+tme_tile,hold_slack_ns,0.011922
 tme_tile,period_ns,0.888889
-tme_tile,power_mw,2.61483
+tme_tile,power_mw,2.50473
 tme_tile,setup_slack_ns,0
-tme_tile,synth_cells,29817
+tme_tile,synth_cells,29884
 tme_tile,timed_endpoints,52548
-tme_tile,wire_length_um,238110
+tme_tile,wire_length_um,236255
 tme_top,bench_batch_headers,24
 tme_top,bench_cycles,12618
 tme_top,bench_first_result_cycles,22

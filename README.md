@@ -13,57 +13,53 @@ clock and reset logic.
 
 ![Routed top of run 20, 452 x 368 um, the eight tiles drawn as their outlines](runs/tme_top_routed_run20.png)
 
-The picture is the routed top of run 20, the build of both levels from one
-commit (stage inputs of 9c356f0, RTL of 1653dc8): eight tiles in two rows,
-each bank in its tile's notch, and the spine between the rows with the
-top's own logic. The routed tile of the tenth pass (commit 8cd0cfb) is in
-runs/tme_tile_routed.png.
+The picture is the routed top of run 20 (stage inputs of 9c356f0, RTL of
+1653dc8), the last top laid out to the end: eight tiles in two rows, each
+bank in its tile's notch, and the spine between the rows with the top's own
+logic. Its RTL is older than the current sources. The routed tile of run
+21, on the current sources, is in runs/tme_tile_routed_run21.png.
 
-**The tile is signed off. The top is not: on the layout built from one
-commit it misses hold in shift at FF at one endpoint by 1.3 ps, and the
-bank overlap item (a `tool:` row) stays open.**
+**The tile's whole sign-off run on the current sources ends in SIGNOFF
+PASS (run 21). The top is not signed off: its layout of the current sources
+reached only the detailed route, so its sign-off has not run on them; on run 20's
+layout of the previous sources it missed hold in shift at FF at one endpoint
+by 1.3 ps, and the bank overlap item (a `tool:` row) stays open.**
 
-Run 20 (runs/top_run20.rst) builds both levels from an empty build folder
-in a clean checkout with `make signoff`: the tile from synthesis to GDS and
-views, and the top from synthesis through the clock tree, global route
-(zero overflow), detailed route (zero violations in five passes) and two
-ECO rounds (each routing every net again to zero violations) to the
-threshold-swap and final stages and the GDS. Its stage inputs are those of
-9c356f0; the stages before the ECO rounds ran while the checkout stood at
-a019fb6 and 2611e63, whose stage inputs are the same. The make process was
-ended during the first ECO round so that the sign-off steps could run
-beside the top's stages, and the rest of the recipe ran by hand with the
-same commands (`make top-gds`, the two sign-off runs, the own checks and
-their twins); the top's stages from the clock tree on ran at 12 threads,
-the earlier ones at 8.
+The sources changed in four ways after run 20 (runs/top_run21.rst):
 
-Two ECO changes came in for run 20 (c78f588, 9c356f0), from run 19b's
-failures: the nets that the repair adds are timed on the placement estimate
-under the SPEF, and not as wires of no length; each tile input farther than
-25 um from its driver gets a buffer just outside the tile, a weak driver of
-a tile input a stronger drive, and the inputs inside the tile's outline a
-BUFx12f; a flop more than 60 um from its clock leaf's driver moves to a
-copy of the driver beside it.
+- A withdraw no longer stays busy while the result stream is held. A batch
+  swapped in behind a stored batch with more than 10 unsent results used to
+  wait at its final read while the stream was held, and the open scan kept
+  every withdraw of the tile off. The final read is now not held while a
+  result of the tile waits on a low `res_ready` (4e28be7). The bench's csr
+  run holds the stream and runs 1,020 withdraws on one tile and 256 in each
+  of four variants, which stay busy on the earlier RTL (2f565bf). The
+  sustained run still gives 630.2 headers per kcycle and the first-result
+  figure 22 cycles.
+- The top's capture mode times the `scan_en` port against its 445 ps budget
+  and the se distribution as multicycle paths of 8 cycles (71283db), and
+  `scan_en` is registered at the port (2ce6953), because its path into the
+  gate enable registers missed setup by 282.1 ps at SS in the first clock
+  tree of run 21. The Test Notes' shift sequence moves by one edge.
+- The tile's capture constraints give the result outputs 600 ps outside the
+  tile, as func and shift do (56083e1).
+- CI runs mutants at both levels (19cd69b).
 
-- The tile's whole sign-off run on run 20's tile ends in SIGNOFF PASS with
-  27 checks, the record check comparing its 24 figures with
-  runs/signoff.csv (sources of 9c356f0; the lock check had no lock to
-  compare in that checkout).
-- The top's whole sign-off run on run 20 passes every check but slack and
-  macros: hold in shift at FF misses by 1.3 ps at
-  `s_axil_rdata[20]`'s scan input (one of 26,593 endpoints), a chain from
-  the core domain into the register domain, since no flow stage after the
-  placement times hold in shift; macros stays on its `tool:` row.
-  electrical and clocks failed only on their pending rows, which found
-  nothing under them: the slew at the tile inputs (31 pins above 60 ps on
-  run 19b) and the clock-pin slew at TT (63.5 ps on run 19b) are met, and
-  the rows are gone. Setup is +8.6 ps at SS.
-- Own checks on run 20: chains, shift simulation at both phase settings,
-  the four-state reset simulation, the floor figures, the stagger (732.5 ps
-  at SS, 787.6 ps at FF) and flat timing pass, and their bad-input twins
-  fail as they must. The IR check's first attempt stopped on a bump file
-  that no target of `make signoff` built (fixed in 93c75da); its second
-  attempt passes, 1.221% at most against 3%.
+Run 21 rebuilt the tile from synthesis to GDS and views, and the top from
+synthesis through placement, the clock tree and global route (zero
+overflow) and detailed route (zero violations in seven passes). The
+top's ECO rounds, final stage, GDS, sign-off run and the own checks of its
+final layout were not run on the current sources.
+
+- The tile's whole sign-off run on run 21's tile (`signoff run
+  signoff/tme_tile.toml -j 4 --record`, sources of 19cd69b): SIGNOFF PASS,
+  27 checks, with its figures written to runs/signoff.csv, so its record
+  check compared nothing. Setup 0.0 ps on the lockup latches, hold +11.9 ps
+  at FF, clock-pin slew 45.6 ps at TT, port register skew 42.3 ps, static IR
+  0.254%. The tile's chains (16 of 541 to 542 flops) and shift simulation
+  pass on its final netlist.
+- The top's figures in the table below come from run 20, on the RTL of
+  1653dc8, except where a row names run 21.
 
 Each open item stands in `signoff/pending` with its figure.
 
@@ -72,40 +68,44 @@ Each open item stands in `signoff/pending` with its figure.
 The table gives each target of the specification beside the measured figure, with
 the run and commit that gave it. RTL figures come from the sign-off bench
 (`signoff run signoff/tme_top.toml --only bench`). Layout figures are at the SS
-corner with 5% derate and 27 ps uncertainty. Tile sign-off figures come from
-the whole run `tme_tile_tenth` on the GDS of the tenth pass (commit 8cd0cfb); the
-top's sign-off figures come from the whole run on run 20's final layout (stage inputs of 9c356f0), the own checks' from run 20's final netlists and layouts, except where a row names another run.
+corner with 5% derate and 27 ps uncertainty. Tile figures come from the whole
+sign-off run on run 21's tile (sources of 19cd69b). The top's figures come from
+run 20, the last top laid out to the end, on the previous sources (stage inputs
+of 9c356f0, RTL of 1653dc8): its whole sign-off run and the own checks on its
+final netlists and layouts, except where a row names run 21.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 888.889 ps | 888.889 ps in every run | all |
 | Headers per batch | 24 (16 to 28) | 24 | bench, 2f8e18d |
-| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | bench +test=workload in tme_top_fourth, RTL of 1653dc8 (sources of ec12126) |
-| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency in tme_top_fourth, RTL of 1653dc8 |
-| Tile cells | about 26,000 | 29,817 after synthesis, 37,526 routed (588 hold buffers from the ECO stage) | tile, tenth pass, 8cd0cfb |
+| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | bench +test=workload, RTL of 2ce6953 (sign-off bench at 2f565bf) |
+| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency, RTL of 2ce6953 (sign-off bench at 2f565bf) |
+| Tile cells | about 26,000 | 29,884 after synthesis, 36,666 routed (120 hold buffers from the ECO stage) | tile of run 21, sources of 19cd69b |
 | Top cells of its own | about 16,000 (estimate) | logic_cells 46,966 in the size check of run 20's whole run (47,060 at 48452d1, 47,058 at 2e6652e); 64,099 after the tree with 7,655 hold buffers; 65,213 final, 7,672 of them LVT (run 19b: 63,311) | top run 20, 9c356f0 |
-| Tile utilization | 52% | 52.8% at placement, 61.8% routed | tile, tenth pass, 8cd0cfb |
-| Tile setup at SS | met | met (0 ps on lockup latches, +23.1 ps on flops in the flow; result outputs +35.4 ps against 600 ps outside) | tme_tile_tenth, 8cd0cfb |
-| Tile hold at SS and FF | met | +18.7 ps SS, +18.4 ps TT, +11.9 ps FF | tme_tile_tenth, 8cd0cfb |
-| Tile clock-pin slew at TT | at most 60 ps | 41.9 ps; port register skew 38.1 ps at SS (at most 44.4) | tme_tile_tenth, 8cd0cfb |
-| Tile static IR, 0.4% share | at most 0.4% | 0.143% VDD, 0.203% VSS | tme_tile_tenth, 8cd0cfb |
-| Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | tme_tile_tenth, 8cd0cfb |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the tile rebuilt in run 20 (the record check comparing its 24 figures with runs/signoff.csv; sources of 9c356f0); before it 27 checks with the outline goal (figures recorded with --record, so the record check compared nothing) | run 20, 9c356f0; tme_tile_tenth, sources and GDS of 8cd0cfb (before it tme_tile_ninth, 28 checks, GDS of bde4e50) |
-| Tile release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, the record check comparing its 20 figures with runs/signoff.csv | tme_tile_release, GDS of 8cd0cfb, sources of a019fb6 |
+| Tile utilization | 52% | 52.8% at global placement (the floorplan check), 60.9% routed | tile of run 21, sources of 19cd69b |
+| Tile setup at SS | met | met (0 ps on lockup latches, which borrow time; +12.3 ps on flops in the flow's final report) | whole run on the tile of run 21, sources of 19cd69b |
+| Tile hold at SS and FF | met | +14.0 ps SS, +14.6 ps TT, +11.9 ps FF | whole run on the tile of run 21, sources of 19cd69b |
+| Tile clock-pin slew at TT | at most 60 ps | 45.6 ps; port register skew 42.3 ps at SS (at most 44.4) | whole run on the tile of run 21, sources of 19cd69b |
+| Tile static IR, 0.4% share | at most 0.4% | 0.254% VDD, 0.180% VSS | whole run on the tile of run 21, sources of 19cd69b |
+| Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | whole run on the tile of run 21, sources of 19cd69b |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to runs/signoff.csv with --record (so the record check compared nothing; power 2.505 mW, 4.2% below the previous tile's 2.615 mW); on the previous sources tme_tile_tenth (8cd0cfb) and run 20's tile (9c356f0) passed too | whole run on the tile of run 21, sources of 19cd69b |
+| Tile release run | SIGNOFF PASS with `--release` | not run on the current sources; on the previous sources SIGNOFF PASS, 28 checks, the record check comparing its 20 figures with runs/signoff.csv | tme_tile_release, GDS of 8cd0cfb, sources of a019fb6 |
 | Top setup at SS | within about -44 ps at placement | -0.8 ps at placement (run 19: +2.5 ps); in shift +112.9 ps after the shift session, which has a 100 ps margin | top run 20, a019fb6 |
 | Top setup after the clock tree | met | -38.2 ps at `u_bank1.u_ram/wd_in[197]` (TNS -0.39 ns; run 19 -33.8 ps, TNS -0.43 ns) | top run 20, a019fb6 |
 | Top hold after the clock tree | met | +8.8 ps FF with 7,655 hold buffers (run 19: 6,186) | top run 20, a019fb6 |
 | Top global route | no overflow | 0 (run 12: 2,770) | top runs 13 to 20 |
 | Top detailed route | no violation | 0 after five search passes in 77 minutes, and 0 after each ECO round's route of every net (seven passes each, 78 and 73 minutes, 12 threads); the threshold-swap stage changes no wire | top run 20, a019fb6 and 9c356f0 |
+| Top layout of the current sources | met on the final layout | not reached: placement -2.0 ps, clock tree -83.7 ps (`u_bank7.u_ram/ce_in`), global route -226.8 ps with zero overflow, detailed route to zero violations in seven passes and -171.0 ps on its extracted wires (`u_tile6/claim_ready`); the ECO rounds and later stages not run | top run 21, 2ce6953 |
+| `scan_en` in capture | 445 ps input budget | +64.0 ps setup and +64.0 ps hold at SS, +35.3 ps hold at FF into its port register, on the clock tree's database with estimated wires; before the register -282.1 ps setup into `u_clk_ctrl.tile_enable[0]` | top run 21, 71283db and 2ce6953 |
 | Top timing on the final layout | met in every mode and corner | not met: hold in shift at FF -1.3 ps at one of 26,593 endpoints (`u_res_merge.u_buffer.entry[171]` to `s_axil_rdata[20]`'s scan input; +6.8 ps at TT); setup +7.1 ps at SS in func and capture (`s_hdr_tvalid` into `u_hdr_ingress.in_key[17]`), output setup +18.1 ps, shift setup +39.3 ps; hold +9.3 ps SS and +4.9 ps FF in func; clock-pin slew 52.3 ps at TT (at most 60); port register skew 34.1 ps at SS in func and 34.4 ps in shift (at most 44.4); tile input slew within 60 ps | whole run on run 20, 9c356f0 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass: slack fails (the shift hold miss), clocks and electrical fail only on their pending rows, under which nothing fails (the rows are now removed), macros is open on its tool: row; on run 19b (tme_top_eighth) clocks and electrical failed on the clock-pin slew and the tile input slew | whole run on run 20, 9c356f0 |
 | Own flat timing | met in every mode | PASS in func, capture and shift at SS and FF: setup +6.7 ps at SS (tile 7's res_seq into the result merge; run 19b +2.3 ps), hold +6.4 ps at FF in func, +6.9 ps at FF in shift | make check-flat-timing on run 20, 9c356f0 |
 | SLVT share | at most 25% per level | 0% of the 37,526 cells of the tile, 0% of the 65,213 cells of the top | make check-floor-figures on run 20's final layouts, 9c356f0 |
 | Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in the tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) | make check-chains-tile and check-chains-top on run 20's final netlists, 9c356f0 |
 | Shift simulation | every chain | the tile passes on its final netlist (16 chains, 638 shifts); the top passes at the phase settings 0,1,2,3 and 1,2,3,0 (36 chains, 2,311 and 2,312 shifts) | make shift-sim-tile and shift-sim-top on run 20's final netlists, 9c356f0 |
-| Coverage | 90% lines and branches | tile 100%, top 99.7% lines and 99.7% branches | tile CI, 27c5965; top in tme_top_fourth, RTL of 1653dc8 |
-| Mutants | 85% of 30, 70% of 20 | top 29 of 30, 20 of 20 (the clock-switch survivor); tile 30 of 30, 20 of 20 | top in tme_top_fourth, RTL of 1653dc8; tile bench run at 4a3ca37 |
-| Four-state reset | no unknown control output | passes at both levels | make reset-sim, 9c356f0 |
+| Coverage | 90% lines and branches | tile 100% lines and branches; top 99.7% lines (711 of 713) and 99.7% branches (378 of 379) | sign-off bench at 2f565bf, both levels |
+| Mutants | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20 (survivors: the clock-switch mutant and a stuck unsent count in tile 4); tile 30 of 30 and 19 of 20 (survivor: a stuck waiting flag in `tile_result`) | sign-off bench at 2f565bf, both levels |
+| Four-state reset | no unknown control output | passes at both levels | make reset-sim, 2ce6953 |
 | Stagger | at least 700 ps | 732.5 ps at SS between phase groups 0 and 1 (733.1 to 740.1 ps for the others), 787.6 ps at FF (run 19b: 726.7 ps at SS) | make check-stagger on run 20's final netlists, 9c356f0 |
 | Static IR, both workloads | 3% at 1.25 x power | full load 1.180% VDD, 1.221% VSS; scan shift 1.184% VDD, 1.190% VSS (the larger of the top's worst and the tile's plus the top's at the tiles); activity from simulations of run 20's final netlists; each bank read in 1,604 to 1,612 of the full load's 1,828 steady cycles (88%); the check's first attempt on run 20 stopped on the missing bump file (fixed in 93c75da) | make check-ir on run 20 (runs/ir_workloads.rst, section 10), 9c356f0 and 93c75da |
 
@@ -122,18 +122,25 @@ Closed:
   from registers, and the register clock switch resets from any start
   (2e6652e); the result merge's picks and room bound side by side, proven
   equivalent to the frozen module (48452d1); the result merge's room bounds
-  in registers, proven equivalent (1653dc8)
+  in registers, proven equivalent (1653dc8); and after them two changes of
+  behaviour: a scan's final read is not held while a tile's result waits on
+  a low `res_ready`, so withdraws run while the result stream is held
+  (4e28be7), and `scan_en` is registered at the port (2ce6953)
 - a self-checking testbench of twelve runs, with the resets at their minimum
   lengths from random starts, alone, together and across transfers between
-  the clocks; mutants and coverage above their bars; a four-state reset
-  simulation
-- constraints by mode for both levels
+  the clocks, and 1,020 withdraws on one tile with the result stream held
+  (the csr run); mutants and coverage above their bars at both levels; a
+  four-state reset simulation
+- constraints by mode for both levels; the top's capture mode times the
+  `scan_en` port against its budget and the se distribution as multicycle
+  paths, and the tile's capture mode gives the result outputs 600 ps
 - the tile: flow from synthesis to GDS and per-corner views (one corner a
   session, each data input with a 60 ps slew limit), an ECO stage that mends
   hold and routes every net again, the strap stage, and SIGNOFF PASS in its
-  whole sign-off run `tme_tile_tenth` on the sources of 8cd0cfb, with its
-  result outputs at 600 ps outside the tile (figures in `runs/signoff.csv`),
-  and in its release run `tme_tile_release` on the sources of a019fb6
+  whole sign-off run on run 21's tile, the current sources (19cd69b), with
+  its result outputs at 600 ps outside the tile in every mode (figures in
+  `runs/signoff.csv`); its release run passed on the previous sources
+  (`tme_tile_release`, a019fb6) and was not run on the current ones
 - the top flow: floorplan (52 um spine, tiles off the global router's grid
   boundary), a supply grid with single-cut rail stacks on the router's
   tracks, a clock tree that brings every group to one mean and balances the
@@ -144,8 +151,8 @@ Closed:
 - the top's sign-off configuration: the allowed constant outputs and unread
   inputs, one crossing entry per scheme, and the scan enables held in the
   comparison
-- the build of both levels from one commit (run 20, stage inputs of
-  9c356f0) to GDS, views and sign-off: the tile's whole run in SIGNOFF PASS,
+- on the previous sources, the build of both levels from one commit (run
+  20, stage inputs of 9c356f0, RTL of 1653dc8) to GDS, views and sign-off: the tile's whole run in SIGNOFF PASS,
   and on the top every check of its whole run but the shift hold miss of
   slack and the bank overlap item: clocks (clock-pin slew at TT and port
   register skew), electrical (the tile inputs' 60 ps slew limit among
@@ -172,7 +179,25 @@ Closed:
   sign-off check of both levels
 
 Open (each with its figure in `signoff/pending`):
-- top sign-off: the whole run on run 20 misses hold in shift at FF by
+- the top of the current sources: run 21 laid it out through the detailed route
+  only, so its ECO rounds, final stage, GDS, sign-off run, the own checks of
+  its final layout and its views have not run on them, and `make signoff`
+  has not run on the current sources as one command at either level
+- the `scan_en` port and the se distribution in capture were read only on
+  run 21's clock tree with estimated wires (port into its register +64.0 ps
+  setup and +64.0 ps hold at SS, +35.3 ps hold at FF), not on a routed
+  layout
+- the final read's hold behind more than 10 unsent results is reached by
+  the bench's full run, but no check at the ports measures it, since the
+  bench cannot see the bank address: the mutants that remove it survive
+  (a stuck unsent count in tile 4 at the top, a stuck waiting flag in the
+  tile)
+- on the rebuilt tile's views the top's input `u_tile6/claim_ready`, inside
+  the tile's outline, reads -171.0 ps after the detailed route of run 21,
+  against -83.7 ps for the worst path of run 20 at that stage; the cause was
+  not traced
+- the tile's release run was not repeated on the current sources
+- top sign-off on the previous sources: the whole run on run 20 misses hold in shift at FF by
   1.3 ps at one endpoint (`u_res_merge.u_buffer.entry[171]` to
   `s_axil_rdata[20]`'s scan input), and leaves the bank overlap item of
   macros open, a `tool:` row (below), so the verdict is not SIGNOFF PASS.
@@ -180,8 +205,8 @@ Open (each with its figure in `signoff/pending`):
   so no stage after the placement's shift session repairs hold in shift;
   own flat timing reads shift hold at FF as met (+6.9 ps at its worst
   endpoint), and the two readings of this endpoint were not compared
-- the build from one commit ran as one `make signoff` up to the first ECO
-  round, and its remaining steps by hand with the recipe's commands
+- run 20's build from one commit ran as one `make signoff` up to the first
+  ECO round, and its remaining steps by hand with the recipe's commands
   (runs/top_run20.rst, section 1), at 8 threads up to the top's placement
   and 12 from its clock tree on
 - release 1.0 is not made, since the top is not signed off; the top's
