@@ -70,8 +70,10 @@ violation (the deck on 36 of 165 windows), power 2.505 mW. One control
 mutant survives, ``waiting_next`` stuck at 0 in ``tile_result``, which holds
 ``ent_last_ready`` high: no bench check at the ports measures the final
 read's hold (19 of 20 control mutants caught, 30 of 30 over all modules).
-Own checks on the final netlist: check-chains-tile (16 chains of 541 to 542
-flops) and shift-sim-tile (638 shifts) pass. The release run was not
+Own checks: check-chains-tile (16 chains of 541 to 542 flops) and
+shift-sim-tile (638 shifts) pass on the final netlist, and the tile's part
+of the floor figures script reads 52.9% utilization at placement (band 50
+to 56%) and no SLVT cell. The release run was not
 repeated. The routed tile is runs/tme_tile_routed_run21.png.
 
 3. Top
@@ -124,8 +126,20 @@ endpoint. The clock tree ends at -83.7 ps at
 ``u_bank7.u_ram/ce_in`` (run 20: -38.2 ps at a bank's write data), and
 the global route at -226.8 ps at ``u_tile6/claim_ready``, the tile input
 inside the tile's outline that the ECO rounds buffer (run 20: -98.6 ps at
-global route and -83.7 ps routed). Why this input reads some 90 ps worse
-on the rebuilt tile's views was not traced.
+global route and -83.7 ps routed). On the routed wires the path starts
+at ``u_bank_ctrl6.claim_queued`` and crosses nine repair buffers, about
+470 ps, to the pin, which the ECO rounds' buffers for inputs inside a
+tile's outline are meant for:
+
+::
+
+  902.96   u_bank_ctrl6.claim_queued$_SDFFE_PN0P_/CLK
+  1028.69  v .../QN
+  1501.32  v u_tile6/claim_ready (tme_tile), after nine buffers
+  1349.00  ^ u_tile6/clk (clock network delay 460.12)
+  -87.00   clock uncertainty (27 + 60 ps at tile pins in the flow)
+  1330.30  data required time
+  -171.02  slack (VIOLATED)
 
 The top's shift simulation (``make shift-sim-top``, with its wait for the
 port's register) passes at both phase settings on the placed netlist of
@@ -134,14 +148,19 @@ this run, written from the placed database.
 4. Not run
 ----------
 
-The session ended with the top in its first ECO round. The ECO rounds,
-the threshold-swap and final stages, the GDS, the top's sign-off run, the
-own checks of the top's final layout (chains, stagger, flat timing, IR,
-floor figures, shift simulation on the final netlist) and the hand-off views
-were not run on these sources, so the capture mode's timing of the
-``scan_en`` port and of the se distribution has not been read on a routed
-layout, and the top is not signed off. The capture constraints changed
-again after this run's placement (f0a32e9: a bound in place of the false
-path into the clock switch's synchronizers), and the top's constraints are
-inputs of its global placement, so the next build of the top starts from
-global placement.
+The capture constraints changed after this run's placement (f0a32e9: a
+bound in place of the false path into the clock switch's synchronizers),
+and the top's constraints are inputs of its global placement stage,
+although no flow stage reads the capture constraints. The first ECO round
+was therefore stopped, and the top was started again from global placement
+at ea4da3e, so that its build matches one commit. That build repeated the
+placement (-2.0 ps) and the detailed route pass for pass (18,214, 1,801,
+1,146, 29, 6, 6 and 0 violations), and it was in its first ECO round when
+this record was written.
+
+On the current sources, the ECO rounds, the threshold-swap and final
+stages, the GDS, the top's sign-off run, the own checks of the top's final
+layout (chains, stagger, flat timing, IR, floor figures, shift simulation
+on the final netlist) and the hand-off views have not run, so the capture
+mode's timing of the ``scan_en`` port and of the se distribution has not
+been read on a routed layout, and the top is not signed off.

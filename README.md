@@ -40,7 +40,9 @@ The sources changed in four ways after run 20 (runs/top_run21.rst):
   and the se distribution as multicycle paths of 8 cycles (71283db), and
   `scan_en` is registered at the port (2ce6953), because its path into the
   gate enable registers missed setup by 282.1 ps at SS in the first clock
-  tree of run 21. The Test Notes' shift sequence moves by one edge.
+  tree of run 21. The Test Notes' shift sequence moves by one edge. The
+  capture mode bounds the clock switch's synchronizer inputs to one clk
+  period (f0a32e9).
 - The tile's capture constraints give the result outputs 600 ps outside the
   tile, as func and shift do (56083e1).
 - CI runs mutants at both levels (19cd69b).
@@ -49,7 +51,11 @@ Run 21 rebuilt the tile from synthesis to GDS and views, and the top from
 synthesis through placement, the clock tree and global route (zero
 overflow) and detailed route (zero violations in seven passes). The
 top's ECO rounds, final stage, GDS, sign-off run and the own checks of its
-final layout were not run on the current sources.
+final layout were not run on the current sources. Since f0a32e9 changed an
+input of the top's global placement stage, the top was started again from
+global placement at ea4da3e; its placement repeated exactly, and it was in
+its first ECO round when this README was written, after a detailed route that
+repeated the first one pass for pass (18,214, 1,801, 1,146, 29, 6, 6, 0).
 
 - The tile's whole sign-off run on run 21's tile (`signoff run
   signoff/tme_tile.toml -j 4 --record`, sources of 19cd69b): SIGNOFF PASS,
@@ -82,7 +88,7 @@ final netlists and layouts, except where a row names run 21.
 | First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency, RTL of 2ce6953 (sign-off bench at 2f565bf) |
 | Tile cells | about 26,000 | 29,884 after synthesis, 36,666 routed (120 hold buffers from the ECO stage) | tile of run 21, sources of 19cd69b |
 | Top cells of its own | about 16,000 (estimate) | logic_cells 46,966 in the size check of run 20's whole run (47,060 at 48452d1, 47,058 at 2e6652e); 64,099 after the tree with 7,655 hold buffers; 65,213 final, 7,672 of them LVT (run 19b: 63,311) | top run 20, 9c356f0 |
-| Tile utilization | 52% | 52.8% at global placement (the floorplan check), 60.9% routed | tile of run 21, sources of 19cd69b |
+| Tile utilization | 52% | 52.9% at placement (band 50 to 56%), 60.9% routed | floor figures script (checks/timing/floor_figures.tcl, the tile's part of make check-floor-figures) on the tile of run 21, sources of 19cd69b |
 | Tile setup at SS | met | met (0 ps on lockup latches, which borrow time; +12.3 ps on flops in the flow's final report) | whole run on the tile of run 21, sources of 19cd69b |
 | Tile hold at SS and FF | met | +14.0 ps SS, +14.6 ps TT, +11.9 ps FF | whole run on the tile of run 21, sources of 19cd69b |
 | Tile clock-pin slew at TT | at most 60 ps | 45.6 ps; port register skew 42.3 ps at SS (at most 44.4) | whole run on the tile of run 21, sources of 19cd69b |
@@ -100,9 +106,9 @@ final netlists and layouts, except where a row names run 21.
 | Top timing on the final layout | met in every mode and corner | not met: hold in shift at FF -1.3 ps at one of 26,593 endpoints (`u_res_merge.u_buffer.entry[171]` to `s_axil_rdata[20]`'s scan input; +6.8 ps at TT); setup +7.1 ps at SS in func and capture (`s_hdr_tvalid` into `u_hdr_ingress.in_key[17]`), output setup +18.1 ps, shift setup +39.3 ps; hold +9.3 ps SS and +4.9 ps FF in func; clock-pin slew 52.3 ps at TT (at most 60); port register skew 34.1 ps at SS in func and 34.4 ps in shift (at most 44.4); tile input slew within 60 ps | whole run on run 20, 9c356f0 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass: slack fails (the shift hold miss), clocks and electrical fail only on their pending rows, under which nothing fails (the rows are now removed), macros is open on its tool: row; on run 19b (tme_top_eighth) clocks and electrical failed on the clock-pin slew and the tile input slew | whole run on run 20, 9c356f0 |
 | Own flat timing | met in every mode | PASS in func, capture and shift at SS and FF: setup +6.7 ps at SS (tile 7's res_seq into the result merge; run 19b +2.3 ps), hold +6.4 ps at FF in func, +6.9 ps at FF in shift | make check-flat-timing on run 20, 9c356f0 |
-| SLVT share | at most 25% per level | 0% of the 37,526 cells of the tile, 0% of the 65,213 cells of the top | make check-floor-figures on run 20's final layouts, 9c356f0 |
-| Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in the tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) | make check-chains-tile and check-chains-top on run 20's final netlists, 9c356f0 |
-| Shift simulation | every chain | the tile passes on its final netlist (16 chains, 638 shifts); the top passes at the phase settings 0,1,2,3 and 1,2,3,0 (36 chains, 2,311 and 2,312 shifts) | make shift-sim-tile and shift-sim-top on run 20's final netlists, 9c356f0 |
+| SLVT share | at most 25% per level | 0% of the 36,666 cells of run 21's tile (the floor figures script's tile part); 0% of the 65,213 cells of run 20's top | tile run 21, 19cd69b; make check-floor-figures on run 20's final layouts, 9c356f0 |
+| Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in run 21's tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) on run 20 | make check-chains-tile on run 21's tile (19cd69b); make check-chains-top on run 20's final netlists, 9c356f0 |
+| Shift simulation | every chain | run 21's tile passes on its final netlist (16 chains, 638 shifts); the top passes at the phase settings 0,1,2,3 and 1,2,3,0 on run 21's placed netlist, with the port register of `scan_en` (36 chains, 2,311 and 2,312 shifts), and on run 20's final netlist | make shift-sim-tile on run 21's tile; make shift-sim-top on run 21's placed netlist (2ce6953) and on run 20's final netlists (9c356f0) |
 | Coverage | 90% lines and branches | tile 100% lines and branches; top 99.7% lines (711 of 713) and 99.7% branches (378 of 379) | sign-off bench at 2f565bf, both levels |
 | Mutants | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20 (survivors: the clock-switch mutant and a stuck unsent count in tile 4); tile 30 of 30 and 19 of 20 (survivor: a stuck waiting flag in `tile_result`) | sign-off bench at 2f565bf, both levels |
 | Four-state reset | no unknown control output | passes at both levels | make reset-sim, 2ce6953 |
@@ -188,14 +194,21 @@ Open (each with its figure in `signoff/pending`):
   setup and +64.0 ps hold at SS, +35.3 ps hold at FF), not on a routed
   layout
 - the final read's hold behind more than 10 unsent results is reached by
-  the bench's full run, but no check at the ports measures it, since the
-  bench cannot see the bank address: the mutants that remove it survive
-  (a stuck unsent count in tile 4 at the top, a stuck waiting flag in the
-  tile)
-- on the rebuilt tile's views the top's input `u_tile6/claim_ready`, inside
-  the tile's outline, reads -171.0 ps after the detailed route of run 21,
-  against -83.7 ps for the worst path of run 20 at that stage; the cause was
-  not traced
+  the bench's full run, but no check measures it, so the mutants that
+  remove it survive (a stuck unsent count in tile 4 at the top, a stuck
+  waiting flag in the tile). At the ports the hold moves only the claim or
+  withdraw behind the scan, by 12 to 14 cycles, which the documents bound
+  nowhere, since the result store opens only after the previous batch's
+  last result has left. A probe of the bank controller's final read
+  measured at most 14 cycles to the first result in the full run against
+  26 with the hold removed, but the sign-off command's design check refuses
+  a bench that reaches inside the design, so the probe is not in the bench
+- the top's input `u_tile6/claim_ready`, inside the tile's outline, reads
+  -171.0 ps on run 21's routed wires, against -83.7 ps for the worst path
+  of run 20 at that stage: the path from `u_bank_ctrl6.claim_queued`
+  crosses nine repair buffers, about 470 ps, to the pin; the ECO rounds'
+  buffers for inputs inside a tile's outline are meant for this pin, and
+  whether they close it on this layout is not known
 - the tile's release run was not repeated on the current sources
 - top sign-off on the previous sources: the whole run on run 20 misses hold in shift at FF by
   1.3 ps at one endpoint (`u_res_merge.u_buffer.entry[171]` to
