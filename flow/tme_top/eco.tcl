@@ -2,6 +2,54 @@
 # eco.tcl                       Top repair on the routed database
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Hold in shift, listed in a session of its own (second round)
+# ----------------------------------------------------------------------------
+
+# The flow's constraints are the func mode with se free, so every stage
+# times the scan paths on the functional clocks. In shift the register
+# domain takes clk through the register clock switch, where func gives it
+# axil_clk, so a chain that crosses between the core domain and the
+# register domain sees clock arrivals in shift that no repair has timed:
+# run 20's sign-off read -1.3 ps of hold in shift at FF at the scan input of
+# s_axil_rdata[20], whose chain comes from u_res_merge. The second round
+# times the first round's routed wires in shift, with the FF corner alone
+# (with several corners loaded, a generated clock's latency mixes them), and
+# lists each scan input whose hold there is below the hold margin.
+if {[info exists ::env(ECO_SHIFT_SPEF)]} {
+    source flow/tme_top/config.tcl
+    set_thread_count $thread_count
+    set session_corners {FF}
+    source flow/common/corners.tcl
+    suppress_message STA 1140
+    read_liberty -corner FF $bank_lib
+    read_liberty -corner FF [dict get $tile_libs FF]
+    read_db $build_dir/route/eco.odb
+    set spef $::env(ECO_SHIFT_SPEF)
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/tme_top/shift.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    set stream [open $::env(ECO_SHIFT_LIST) w]
+    set listed 0
+    set scanned 0
+    foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+        foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == SI"] {
+            incr scanned
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack >= $hold_margin} continue
+            puts $stream [format "%s %.1f" [get_full_name $pin] $slack]
+            incr listed
+        }
+    }
+    close $stream
+    if {!$scanned} { error "eco: no scan input found in shift" }
+    puts "eco: $listed of $scanned scan inputs below $hold_margin ps of hold in shift at FF"
+    report_checks -path_delay min -group_path_count 10 -format end -digits 1
+    exit
+}
+
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
 
@@ -109,6 +157,10 @@ proc copy_far_clock_leaves {} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $reports/routed.spef
+if {$eco_round == 2} {
+    exec env ECO_SHIFT_SPEF=$reports/routed.spef ECO_SHIFT_LIST=$reports/shift_hold.txt \
+        openroad -exit -no_init -threads $thread_count [info script] >@ stdout 2>@ stderr
+}
 copy_far_clock_leaves
 foreach corner $session_corners {
     read_spef -corner $corner $reports/routed.spef
@@ -444,6 +496,50 @@ proc report_tile_pin_reach {} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold in shift (second round)
+# ----------------------------------------------------------------------------
+
+# Each scan input that the shift session listed gets delay buffers ahead of
+# it, beside the pin, one for each $shift_hold_step ps that its hold in
+# shift at FF lacks of the hold margin (a BUFx2 gave 11 to 14 ps at FF on
+# the placement estimates of run 21's routed top), at most $shift_hold_most. They delay the chain alone: each
+# shift clock opens one cycle in four, so a chain's setup in shift has
+# several clk periods, and in func a scan input carries no function.
+set shift_hold_buffer  BUFx2_ASAP7_75t_R
+set shift_hold_step    10.0
+set shift_hold_most    3
+set shift_hold_buffers 0
+
+proc buffer_shift_hold_pins {} {
+    global reports hold_margin shift_hold_buffer shift_hold_step shift_hold_most shift_hold_buffers
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set stream [open $reports/shift_hold.txt]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    set pins 0
+    foreach line $lines {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (-?[0-9]+\.[0-9])$} $line match name slack]} {
+            error "eco: unparsed line in $reports/shift_hold.txt: $line"
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} { error "eco: scan input $name of the shift session not found" }
+        set count [expr {min($shift_hold_most, int(ceil(($hold_margin - $slack) / $shift_hold_step)))}]
+        lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer shift_hold_buffer_$shift_hold_buffers
+            incr shift_hold_buffers
+            insert_buffer -buffer_cell $shift_hold_buffer -load_pins $pin -location $location \
+                -buffer_name $buffer -net_name ${buffer}_net
+        }
+        puts [format "eco: %s %.1f ps of hold in shift at FF, %d delay buffers" $name $slack $count]
+        incr pins
+    }
+    puts "eco: $pins scan inputs below the hold margin in shift at FF, $shift_hold_buffers delay buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 
@@ -465,6 +561,9 @@ buffer_far_tile_pins
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
     puts "eco: hold repair stopped: $message"
+}
+if {$eco_round == 2} {
+    buffer_shift_hold_pins
 }
 
 legalize_changes
