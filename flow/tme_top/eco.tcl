@@ -270,8 +270,36 @@ proc trim_tile_pins {} {
 # leads grew to 80 to 160 ps, and the banks' inputs missed setup by up to
 # 85.8 ps while their read data kept 200 to 313 ps. A bank whose inputs miss
 # setup gets up to two delay buffers ahead of its clock buffer, each as slow
-# as the last delay buffer already there, as far as its inputs' hold at FF
-# keeps the hold margin and its read data keeps 100 ps.
+# as the last delay buffer already there, as far as its read data keeps
+# 100 ps and the hold repair that follows can restore its inputs' hold at
+# FF: an input left below the hold margin needs hold buffers for what it
+# lacks, which cost it about step_ss / step_ff times that in setup at SS, so
+# its setup with the trim's gain must cover them and the setup margin, and
+# at most $bank_trim_short inputs, half the write data, are left to the hold
+# repair, whose buffers for a bank's inputs stand in the free rows beside
+# its tile. In run 21 the earlier rule, that every input keep the hold
+# margin by itself, gave banks 2, 3 and 7 no buffer (the least hold at FF
+# 17.6, 9.7 and 21.4 ps against steps of 15.9 ps), and bank 7's inputs kept
+# -90.4 ps of setup into the threshold swaps, which ended at -63.5 ps; two
+# buffers there leave 119 of its inputs below the hold margin, with their
+# setup at +29.1 ps or more, and one buffer on bank 3 would leave 226.
+set bank_trim_short 128
+
+proc bank_trim_fits {inputs count step_ss step_ff} {
+    global hold_margin setup_margin bank_trim_short
+    set short_inputs 0
+    foreach pin $inputs {
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $setup eq ""} continue
+        set short [expr {$hold_margin - ($hold - $count * $step_ff)}]
+        if {$short <= 0.0} continue
+        if {$setup + $count * $step_ss - $short * $step_ss / $step_ff < $setup_margin} { return 0 }
+        incr short_inputs
+    }
+    return [expr {$short_inputs <= $bank_trim_short}]
+}
+
 proc pin_worst {pins property} {
     set worst 1e9
     foreach pin $pins {
@@ -313,7 +341,7 @@ proc trim_bank_clocks {} {
         set step_ff [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
         set count 0
         while {$count < 2 && $setup + $count * $step_ss < 0.0 \
-                && $hold - ($count + 1) * $step_ff >= $hold_margin \
+                && [bank_trim_fits $inputs [expr {$count + 1}] $step_ss $step_ff] \
                 && $read - ($count + 1) * $step_ss >= 100.0} {
             incr count
         }
