@@ -129,10 +129,16 @@ modes  = ["func"]
 reason = "axil_rst_n is asynchronous and enters only the two-flop synchronizer of u_axil_rst_sync, which synchronizes assertion and release. The register domain takes its registered output as a synchronous reset (Waratah-TME Specification, section 5)"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+from   = ["se"]
+to     = ["u_tap.u_core_sync.meta"]
+reason = "bit 1 of the TAP STATUS register (se, the registered internal scan enable) enters tck through the TAP's own two-flop synchronizer, beside bits 0 and 7 (Waratah-TME Interface Specification, section 8). The crossing is seen in capture, the one mode in which se is free"
+
+[[crossing]]
+scheme = "other"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["capture"]
-reason = "capture has no reset bypass, so both resets enter the same two-flop synchronizers as in func"
+reason = "capture has no reset bypass, so both resets enter the same two-flop synchronizers as in func. In capture se is free, so the second stage of the register domain's synchronizer (u_axil_rst_sync.synced_n, a scan flop) shows its scan mux, whose other input is the chain's previous flop; se changes only in the quiet windows, with every gate closed, and every capture edge finds it low (Waratah-TME Test Notes, section 2.2), so the mux passes the first stage as in func, where this entry's chains are verified as a reset scheme"
 
 [[crossing]]
 scheme = "other"
