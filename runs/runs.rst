@@ -96,6 +96,13 @@ top, run 21      2ce6953  placement      -2.0      -2.7      -          -       
 top, run 21      2ce6953  clock tree     -83.7     -1,191    +8.9 FF    -         -    63,067 cells
 top, run 21      2ce6953  global route   -226.8    -28,518   -11.0 FF   0         -    63,331 cells
 top, run 21      2ce6953  routed         -171.0    -26,543   -15.0 FF   -         0    seven passes
+top, run 21      ea4da3e  ECO round 1    -90.4     -3,026    -55.0 SS   -         0    64,013 cells
+top, run 21      007ac28  ECO round 2    -92.1     -         -0.8 SS    -         0    first attempt
+top, run 21      007ac28  swaps          -63.5     -         -0.8 SS    -         0    64,211 cells
+top, run 21      7de59d5  ECO round 2    -54.9     -1,116    -4.1 SS    -         0    64,549 cells
+top, run 21      c4542f0  final          -17.6     -35       -3.9 SS    -         0    64,549 cells (h)
+tile, run 21     7cd7a7f  sign-off       0.0       0         +11.9 FF   -         0    28 checks pass
+top, run 21      7cd7a7f  sign-off       -5.2      -5        -3.9 SS    -         0    27 checks pass
 ===============  =======  =============  ========  ========  =========  ========  ===  ============
 
 (a) Setup before repair on placement run 6; hold repair stopped at its buffer
@@ -111,7 +118,9 @@ random starts before the reset proper and after shift; with the assertion
 waiting for three reset edges after each shift it passes 24 of 24 run
 alone. (g) Before repair, at ``scan_en`` into
 ``u_clk_ctrl.tile_enable[0]``, the first attempt with the port free in the
-flow; the port was then registered (top_run21.rst). Tile rows give the
+flow; the port was then registered (top_run21.rst). (h) The flow's final
+report, which adds 60 ps of uncertainty at the tile pins (``u_tile4/rst_n``);
+its sign-off run reads -5.2 ps, at bank 7's address. Tile rows give the
 flops' setup; the lockup latches read 0.0 ps, since they borrow time.
 
 The records:
@@ -137,4 +146,4 @@ The records:
 - Top run 19 to the final layout, the ECO stage in two rounds (top_run19.rst)
 - Top run 19b, the second ECO round again with margins at the tile inputs (top_run19b.rst)
 - Top run 20, the build from one commit, with the ECO rounds' tile input buffers (top_run20.rst)
-- Run 21, both levels on the mended sources, with the port register of scan_en (top_run21.rst)
+- Run 21, both levels on the mended sources to sign-off, with the port register of scan_en (top_run21.rst)

@@ -11,21 +11,23 @@ The top (`tme_top`) holds the tiles, the banks, the stream and AXI4-Lite
 interfaces, an IEEE 1149.1 TAP with IEEE 1687 style test data registers, and the
 clock and reset logic.
 
-![Routed top of run 20, 452 x 368 um, the eight tiles drawn as their outlines](runs/tme_top_routed_run20.png)
+![Routed top of run 21, 452 x 368 um, the eight tiles drawn as their outlines](runs/tme_top_routed_run21.png)
 
-The picture is the routed top of run 20 (stage inputs of 9c356f0, RTL of
-1653dc8), the last top laid out to the end: eight tiles in two rows, each
-bank in its tile's notch, and the spine between the rows with the top's own
-logic. Its RTL is older than the current sources. The routed tile of run
-21, on the current sources, is in runs/tme_tile_routed_run21.png.
+The picture is the routed top of run 21, the build of the current sources
+(its final stage at c4542f0): eight tiles in two rows, each bank in its
+tile's notch, and the spine between the rows with the top's own logic.
+The routed tile of the same run is in runs/tme_tile_routed_run21.png.
 
 **The tile's whole sign-off run on the current sources ends in SIGNOFF
-PASS (run 21). The top is not signed off: its layout of the current sources
-reached only the detailed route, so its sign-off has not run on them; on run 20's
-layout of the previous sources it missed hold in shift at FF at one endpoint
-by 1.3 ps, and the bank overlap item (a `tool:` row) stays open.**
+PASS (run 21, at 7cd7a7f), and so does its release run (at 007ac28, whose
+tile sources and configuration are those of 7cd7a7f). The top is laid out
+to the end on the current sources and is not signed off: its whole run at
+7cd7a7f misses three endpoints by 0.2 to 5.2 ps (setup at SS into bank 7's
+address, hold at SS inside the header skid buffer, hold at FF into one of
+bank 7's write data inputs) and leaves the bank overlap item open, a
+`tool:` row; its other 27 checks pass.**
 
-The sources changed in four ways after run 20 (runs/top_run21.rst):
+The sources changed in these ways after run 20 (runs/top_run21.rst):
 
 - A withdraw no longer stays busy while the result stream is held. A batch
   swapped in behind a stored batch with more than 10 unsent results used to
@@ -42,30 +44,40 @@ The sources changed in four ways after run 20 (runs/top_run21.rst):
   gate enable registers missed setup by 282.1 ps at SS in the first clock
   tree of run 21. The Test Notes' shift sequence moves by one edge. The
   capture mode bounds the clock switch's synchronizer inputs to one clk
-  period (f0a32e9).
+  period (f0a32e9), and the sign-off configuration lists se's crossing
+  into the TAP's STATUS synchronizer, which capture now sees (7cd7a7f).
 - The tile's capture constraints give the result outputs 600 ps outside the
   tile, as func and shift do (56083e1).
 - CI runs mutants at both levels (19cd69b).
+- The top's flow: the second ECO round times hold in shift at FF in a
+  session of its own and buffers the scan inputs below the margin
+  (007ac28); its bank clock trim counts on the hold repair for the inputs
+  that a delay buffer leaves below the hold margin (7de59d5), which took
+  bank 7's address from -63.5 ps to -5.2 ps at SS; and the final stage
+  routes nets that the ECO rounds left without wires and renames nets that
+  carry an instance's name (c4542f0), two faults that a first sign-off
+  run on this layout found (LVS: one clock pin open; a netlist that the
+  gate-level reading refused).
 
-Run 21 rebuilt the tile from synthesis to GDS and views, and the top from
-synthesis through placement, the clock tree and global route (zero
-overflow) and detailed route (zero violations in seven passes). The
-top's ECO rounds, final stage, GDS, sign-off run and the own checks of its
-final layout were not run on the current sources. Since f0a32e9 changed an
-input of the top's global placement stage, the top was started again from
-global placement at ea4da3e; its placement repeated exactly, and it was in
-its first ECO round when this README was written, after a detailed route that
-repeated the first one pass for pass (18,214, 1,801, 1,146, 29, 6, 6, 0).
+Run 21 rebuilt both levels from synthesis to GDS and views: the tile at
+71283db (its sources as at 7cd7a7f), the top's synthesis at 2ce6953, its
+stages from global placement to the first ECO round at ea4da3e, and its
+second ECO round and later stages at the commits named above.
 
-- The tile's whole sign-off run on run 21's tile (`signoff run
-  signoff/tme_tile.toml -j 4 --record`, sources of 19cd69b): SIGNOFF PASS,
-  27 checks, with its figures written to runs/signoff.csv, so its record
-  check compared nothing. Setup 0.0 ps on the lockup latches, hold +11.9 ps
-  at FF, clock-pin slew 45.6 ps at TT, port register skew 42.3 ps, static IR
-  0.254%. The tile's chains (16 of 541 to 542 flops) and shift simulation
-  pass on its final netlist.
-- The top's figures in the table below come from run 20, on the RTL of
-  1653dc8, except where a row names run 21.
+- The tile's whole sign-off run (`signoff run signoff/tme_tile.toml -j 3`,
+  at 7cd7a7f): SIGNOFF PASS, 28 checks, the record check comparing its
+  figures with runs/signoff.csv. Setup 0.0 ps on the lockup latches, hold
+  +11.9 ps at FF, clock-pin slew 45.6 ps at TT, port register skew 42.3 ps,
+  static IR 0.254%. The release run (`--release`, at 007ac28) passes too.
+- The top's whole sign-off run (`signoff run signoff/tme_top.toml -j 10
+  --record`, at 7cd7a7f): SIGNOFF FAIL, 27 checks pass; slack fails at
+  three endpoints (`signoff/pending`), macros is open on its `tool:` row.
+  Its figures are in runs/signoff.csv.
+- The own checks on the final layouts (make check-chains-top,
+  shift-sim-top, check-stagger, check-floor-figures, check-flat-timing,
+  check-ir at c4542f0, whose checks and flow equal those of 7cd7a7f): all
+  pass but flat timing, which fails in func and capture at the same three
+  endpoints as sign-off.
 
 Each open item stands in `signoff/pending` with its figure.
 
@@ -74,46 +86,45 @@ Each open item stands in `signoff/pending` with its figure.
 The table gives each target of the specification beside the measured figure, with
 the run and commit that gave it. RTL figures come from the sign-off bench
 (`signoff run signoff/tme_top.toml --only bench`). Layout figures are at the SS
-corner with 5% derate and 27 ps uncertainty. Tile figures come from the whole
-sign-off run on run 21's tile (sources of 19cd69b). The top's figures come from
-run 20, the last top laid out to the end, on the previous sources (stage inputs
-of 9c356f0, RTL of 1653dc8): its whole sign-off run and the own checks on its
-final netlists and layouts, except where a row names run 21.
+corner with 5% derate and 27 ps uncertainty. Layout figures come from run 21,
+the build of the current sources: the tile's whole sign-off run at 7cd7a7f,
+the top's whole sign-off run at 7cd7a7f, and the own checks on the final
+netlists and layouts at c4542f0 (checks and flow as at 7cd7a7f), except
+where a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 888.889 ps | 888.889 ps in every run | all |
 | Headers per batch | 24 (16 to 28) | 24 | bench, 2f8e18d |
-| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | bench +test=workload, RTL of 2ce6953 (sign-off bench at 2f565bf) |
-| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | bench +test=latency, RTL of 2ce6953 (sign-off bench at 2f565bf) |
-| Tile cells | about 26,000 | 29,884 after synthesis, 36,666 routed (120 hold buffers from the ECO stage) | tile of run 21, sources of 19cd69b |
-| Top cells of its own | about 16,000 (estimate) | logic_cells 46,966 in the size check of run 20's whole run (47,060 at 48452d1, 47,058 at 2e6652e); 64,099 after the tree with 7,655 hold buffers; 65,213 final, 7,672 of them LVT (run 19b: 63,311) | top run 20, 9c356f0 |
-| Tile utilization | 52% | 52.9% at placement (band 50 to 56%), 60.9% routed | floor figures script (checks/timing/floor_figures.tcl, the tile's part of make check-floor-figures) on the tile of run 21, sources of 19cd69b |
-| Tile setup at SS | met | met (0 ps on lockup latches, which borrow time; +12.3 ps on flops in the flow's final report) | whole run on the tile of run 21, sources of 19cd69b |
-| Tile hold at SS and FF | met | +14.0 ps SS, +14.6 ps TT, +11.9 ps FF | whole run on the tile of run 21, sources of 19cd69b |
-| Tile clock-pin slew at TT | at most 60 ps | 45.6 ps; port register skew 42.3 ps at SS (at most 44.4) | whole run on the tile of run 21, sources of 19cd69b |
-| Tile static IR, 0.4% share | at most 0.4% | 0.254% VDD, 0.180% VSS | whole run on the tile of run 21, sources of 19cd69b |
-| Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | whole run on the tile of run 21, sources of 19cd69b |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to runs/signoff.csv with --record (so the record check compared nothing; power 2.505 mW, 4.2% below the previous tile's 2.615 mW); on the previous sources tme_tile_tenth (8cd0cfb) and run 20's tile (9c356f0) passed too | whole run on the tile of run 21, sources of 19cd69b |
-| Tile release run | SIGNOFF PASS with `--release` | not run on the current sources; on the previous sources SIGNOFF PASS, 28 checks, the record check comparing its 20 figures with runs/signoff.csv | tme_tile_release, GDS of 8cd0cfb, sources of a019fb6 |
-| Top setup at SS | within about -44 ps at placement | -0.8 ps at placement (run 19: +2.5 ps); in shift +112.9 ps after the shift session, which has a 100 ps margin | top run 20, a019fb6 |
-| Top setup after the clock tree | met | -38.2 ps at `u_bank1.u_ram/wd_in[197]` (TNS -0.39 ns; run 19 -33.8 ps, TNS -0.43 ns) | top run 20, a019fb6 |
-| Top hold after the clock tree | met | +8.8 ps FF with 7,655 hold buffers (run 19: 6,186) | top run 20, a019fb6 |
-| Top global route | no overflow | 0 (run 12: 2,770) | top runs 13 to 20 |
-| Top detailed route | no violation | 0 after five search passes in 77 minutes, and 0 after each ECO round's route of every net (seven passes each, 78 and 73 minutes, 12 threads); the threshold-swap stage changes no wire | top run 20, a019fb6 and 9c356f0 |
-| Top layout of the current sources | met on the final layout | not reached: placement -2.0 ps, clock tree -83.7 ps (`u_bank7.u_ram/ce_in`), global route -226.8 ps with zero overflow, detailed route to zero violations in seven passes and -171.0 ps on its extracted wires (`u_tile6/claim_ready`); the ECO rounds and later stages not run | top run 21, 2ce6953 |
-| `scan_en` in capture | 445 ps input budget | +64.0 ps setup and +64.0 ps hold at SS, +35.3 ps hold at FF into its port register, on the clock tree's database with estimated wires; before the register -282.1 ps setup into `u_clk_ctrl.tile_enable[0]` | top run 21, 71283db and 2ce6953 |
-| Top timing on the final layout | met in every mode and corner | not met: hold in shift at FF -1.3 ps at one of 26,593 endpoints (`u_res_merge.u_buffer.entry[171]` to `s_axil_rdata[20]`'s scan input; +6.8 ps at TT); setup +7.1 ps at SS in func and capture (`s_hdr_tvalid` into `u_hdr_ingress.in_key[17]`), output setup +18.1 ps, shift setup +39.3 ps; hold +9.3 ps SS and +4.9 ps FF in func; clock-pin slew 52.3 ps at TT (at most 60); port register skew 34.1 ps at SS in func and 34.4 ps in shift (at most 44.4); tile input slew within 60 ps | whole run on run 20, 9c356f0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass: slack fails (the shift hold miss), clocks and electrical fail only on their pending rows, under which nothing fails (the rows are now removed), macros is open on its tool: row; on run 19b (tme_top_eighth) clocks and electrical failed on the clock-pin slew and the tile input slew | whole run on run 20, 9c356f0 |
-| Own flat timing | met in every mode | PASS in func, capture and shift at SS and FF: setup +6.7 ps at SS (tile 7's res_seq into the result merge; run 19b +2.3 ps), hold +6.4 ps at FF in func, +6.9 ps at FF in shift | make check-flat-timing on run 20, 9c356f0 |
-| SLVT share | at most 25% per level | 0% of the 36,666 cells of run 21's tile (the floor figures script's tile part); 0% of the 65,213 cells of run 20's top | tile run 21, 19cd69b; make check-floor-figures on run 20's final layouts, 9c356f0 |
-| Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in run 21's tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) on run 20 | make check-chains-tile on run 21's tile (19cd69b); make check-chains-top on run 20's final netlists, 9c356f0 |
-| Shift simulation | every chain | run 21's tile passes on its final netlist (16 chains, 638 shifts); the top passes at the phase settings 0,1,2,3 and 1,2,3,0 on run 21's placed netlist, with the port register of `scan_en` (36 chains, 2,311 and 2,312 shifts), and on run 20's final netlist | make shift-sim-tile on run 21's tile; make shift-sim-top on run 21's placed netlist (2ce6953) and on run 20's final netlists (9c356f0) |
-| Coverage | 90% lines and branches | tile 100% lines and branches; top 99.7% lines (711 of 713) and 99.7% branches (378 of 379) | sign-off bench at 2f565bf, both levels |
-| Mutants | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20 (survivors: the clock-switch mutant and a stuck unsent count in tile 4); tile 30 of 30 and 19 of 20 (survivor: a stuck waiting flag in `tile_result`) | sign-off bench at 2f565bf, both levels |
-| Four-state reset | no unknown control output | passes at both levels | make reset-sim, 2ce6953 |
-| Stagger | at least 700 ps | 732.5 ps at SS between phase groups 0 and 1 (733.1 to 740.1 ps for the others), 787.6 ps at FF (run 19b: 726.7 ps at SS) | make check-stagger on run 20's final netlists, 9c356f0 |
-| Static IR, both workloads | 3% at 1.25 x power | full load 1.180% VDD, 1.221% VSS; scan shift 1.184% VDD, 1.190% VSS (the larger of the top's worst and the tile's plus the top's at the tiles); activity from simulations of run 20's final netlists; each bank read in 1,604 to 1,612 of the full load's 1,828 steady cycles (88%); the check's first attempt on run 20 stopped on the missing bump file (fixed in 93c75da) | make check-ir on run 20 (runs/ir_workloads.rst, section 10), 9c356f0 and 93c75da |
+| Sustained throughput | at least 575 headers per kcycle at B = 24 | 630.2 | sign-off bench in the whole runs of run 21, 7cd7a7f |
+| First result after the final read address | at most 22 cycles | 22 (upper bound the bench can see) | sign-off bench in the whole runs of run 21, 7cd7a7f |
+| Tile cells | about 26,000 | 29,884 after synthesis, 36,666 routed (120 hold buffers from the ECO stage) | tile of run 21 |
+| Top cells of its own | about 16,000 (estimate) | logic_cells 46,923 in the size check; 63,067 after the tree; 64,549 final, 9,013 of them LVT (run 20: 65,213) | top run 21, whole run at 7cd7a7f |
+| Tile utilization | 52% | 52.9% at placement (band 50 to 56%), 60.9% routed | make check-floor-figures on run 21 |
+| Tile setup at SS | met | met (0 ps on lockup latches, which borrow time; +12.3 ps on flops in the flow's final report) | whole run on the tile of run 21, 7cd7a7f |
+| Tile hold at SS and FF | met | +14.0 ps SS, +14.6 ps TT, +11.9 ps FF | whole run on the tile of run 21, 7cd7a7f |
+| Tile clock-pin slew at TT | at most 60 ps | 45.6 ps; port register skew 42.3 ps at SS (at most 44.4) | whole run on the tile of run 21, 7cd7a7f |
+| Tile static IR, 0.4% share | at most 0.4% | 0.254% VDD, 0.180% VSS | whole run on the tile of run 21, 7cd7a7f |
+| Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | whole run on the tile of run 21, 7cd7a7f |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the record check comparing its figures with runs/signoff.csv (power 2.505 mW) | whole run on the tile of run 21, 7cd7a7f |
+| Tile release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks | release run on the tile of run 21, 007ac28 |
+| Top setup at SS | within about -44 ps at placement | -2.0 ps at placement; in shift +102.5 ps after the shift session, which has a 100 ps margin | top run 21, ea4da3e |
+| Top setup after the clock tree | met | -83.7 ps at `u_bank7.u_ram/ce_in` (TNS -1.19 ns; run 20 -38.2 ps) | top run 21, 2ce6953 |
+| Top hold after the clock tree | met | +8.9 ps FF | top run 21, 2ce6953 |
+| Top global route | no overflow | 0 | top runs 13 to 21 |
+| Top detailed route | no violation | 0 after seven passes (43 minutes at 10 threads), and 0 after each ECO round's route of every net (seven and eight passes, 43 and 47 minutes) and after the final stage's route of the one net without wires (one pass); the threshold-swap stage changes no wire | top run 21, ea4da3e to c4542f0 |
+| `scan_en` in capture | 445 ps input budget | into its port register +75.1 ps setup and +53.3 ps hold at SS, +241.8 ps and +27.8 ps at FF; the se distribution's multicycle paths over 6 ns of setup, hold at least +110.2 ps at SS and +32.2 ps at FF (`u_bank6.u_ram/ce_in`), on the final layout in OpenSTA sessions of one corner each; the whole run's capture mode fails only at the three endpoints of the next row | top run 21, final layout, 7cd7a7f |
+| Top timing on the final layout | met in every mode and corner | not met at three endpoints: setup -5.2 ps at SS in func and capture (`u_ent_ingress.g_queue[7].u_queue.count[0]` to `u_bank7.u_ram/addr_in[7]`), hold -3.9 ps at SS in every mode (`u_hdr_ingress.in_seq[31]` to `u_hdr_ingress.u_skid.entry[43]`), hold -0.2 ps at FF in every mode (`u_bank_ctrl7.g_lane[1].stored[21]` to `u_bank7.u_ram/wd_in[85]`); otherwise setup +129.0 ps at TT and +184.5 ps at FF in func, shift setup +76.5 ps at SS, hold +1.9 ps at TT; clock-pin slew 37.0 ps at TT (at most 60); port register skew 36.7 ps at SS on clk (at most 44.4), 39.3 ps on axil_clk (at most 88.9) and 39.1 ps on shift_clk0 (at most 177.8); slew and capacitance within their limits | whole run on run 21, 7cd7a7f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass: slack fails at the three endpoints above, macros is open on its `tool:` row; lvs, drc (the deck on 341 of 1,702 windows), routing, gatesim, equiv, crossings, ir (0.870% on VSS), power (125.1 mW, 109.4 mW of it the banks), clocks, electrical, mutants and the rest pass | whole run on run 21, 7cd7a7f |
+| Own flat timing | met in every mode | FAIL in func and capture at the same three endpoints as sign-off (setup -5.2 ps at SS, hold -3.9 ps at SS, -0.2 ps at FF); PASS in shift: setup +97.6 ps at SS, hold +17.3 ps at SS and +5.1 ps at FF | make check-flat-timing on run 21, c4542f0 |
+| SLVT share | at most 25% per level | 0% of the 36,666 cells of the tile and of the 64,549 cells of the top | make check-floor-figures on run 21, c4542f0 |
+| Chains | 16 per tile within 5% | 16 chains of 541 to 542 flops in the tile; at the top 36 chains of 2,211 to 2,215 flops (0.2%) | make check-chains-tile and check-chains-top on run 21's final netlists |
+| Shift simulation | every chain | the tile passes (16 chains, 638 shifts); the top passes at the phase settings 0,1,2,3 and 1,2,3,0 (36 chains, 2,311 and 2,312 shifts), with the port register of `scan_en` | make shift-sim-tile and shift-sim-top on run 21's final netlists |
+| Coverage | 90% lines and branches | tile 100% lines and branches; top 99.7% lines and 99.7% branches | whole runs of run 21, 7cd7a7f |
+| Mutants | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20 (survivors: the clock-switch mutant and a stuck result-ready term in tile 4's unsent count); tile 30 of 30 and 19 of 20 (survivor: a stuck waiting flag in `tile_result`) | whole runs of run 21, 7cd7a7f |
+| Four-state reset | no unknown control output | passes at both levels, on the RTL and on Yosys's conversion of it | make reset-sim, 2ce6953; make reset-sim-netlist, c4542f0 |
+| Stagger | at least 700 ps | 711.5 ps at SS between phase groups 3 and 0 (723.5 to 747.6 ps for the others), 777.6 ps at FF (run 20: 732.5 ps at SS) | make check-stagger on run 21, c4542f0 |
+| Static IR, both workloads | 3% at 1.25 x power | full load 1.178% VDD, 1.309% VSS; scan shift 1.165% VDD, 1.178% VSS (the larger of the top's worst and the tile's plus the top's at the tiles); activity from simulations of run 21's final netlists; each bank read in 1,604 to 1,612 of the full load's 1,828 steady cycles (88%) | make check-ir on run 21, c4542f0 |
 
 ## Closed and open
 
@@ -143,31 +154,33 @@ Closed:
 - the tile: flow from synthesis to GDS and per-corner views (one corner a
   session, each data input with a 60 ps slew limit), an ECO stage that mends
   hold and routes every net again, the strap stage, and SIGNOFF PASS in its
-  whole sign-off run on run 21's tile, the current sources (19cd69b), with
+  whole sign-off run on run 21's tile, the current sources (7cd7a7f), with
   its result outputs at 600 ps outside the tile in every mode (figures in
-  `runs/signoff.csv`); its release run passed on the previous sources
-  (`tme_tile_release`, a019fb6) and was not run on the current ones
+  `runs/signoff.csv`), and in its release run (007ac28)
 - the top flow: floorplan (52 um spine, tiles off the global router's grid
   boundary), a supply grid with single-cut rail stacks on the router's
   tracks, a clock tree that brings every group to one mean and balances the
   register domain, balanced chains, an ECO stage in two rounds on the routed
   database (the tile pins and then the banks' clocks trimmed on the routed
-  wires, each round repaired and routed again), a threshold-swap stage that
-  changes no wire, and a GDS merge that keeps the tile's cell as drawn
+  wires, each round repaired and routed again, the second with hold in
+  shift at FF timed in a session of its own), a threshold-swap stage that
+  changes no wire, a final stage that routes nets left without wires and
+  renames nets named as an instance, and a GDS merge that keeps the tile's
+  cell as drawn
 - the top's sign-off configuration: the allowed constant outputs and unread
-  inputs, one crossing entry per scheme, and the scan enables held in the
+  inputs, one crossing entry per scheme (se's crossing into the TAP's
+  STATUS synchronizer among them), and the scan enables held in the
   comparison
-- on the previous sources, the build of both levels from one commit (run
-  20, stage inputs of 9c356f0, RTL of 1653dc8) to GDS, views and sign-off: the tile's whole run in SIGNOFF PASS,
-  and on the top every check of its whole run but the shift hold miss of
-  slack and the bank overlap item: clocks (clock-pin slew at TT and port
-  register skew), electrical (the tile inputs' 60 ps slew limit among
-  them), drc, lvs, gatesim, ir, grid, power, equiv, rtl, structure,
-  crossings, corners, parasitics, sdc, exceptions, constrained, size,
-  placement, routing (zero violations), bench, coverage and mutants; and
-  the own checks on its final layouts (chains, shift simulation at both
-  phase settings, reset simulation, floor figures, stagger, flat timing in
-  every mode and corner)
+- run 21, the build of the current sources: the tile to GDS, views and
+  SIGNOFF PASS; the top to GDS and its whole sign-off run, in which every
+  check but slack (three endpoints, 0.2 to 5.2 ps) and the bank overlap
+  item passes: clocks, electrical, drc, lvs, gatesim, ir, grid, power,
+  equiv, rtl, structure, crossings, corners, parasitics, sdc, exceptions,
+  constrained, size, placement, routing, bench, coverage, mutants, goals
+  and levels; and the own checks on its final layouts (chains, shift
+  simulation at both phase settings, floor figures, stagger, IR), with own
+  flat timing failing at the same three endpoints; shift hold at FF, which
+  missed by 1.3 ps on run 20, is met at every scan input
 - the ECO rounds' tile input buffers and far clock sink copies (c78f588,
   9c356f0), which met the slew at the tile inputs and the clock-pin slew at
   TT that failed on run 19b
@@ -185,14 +198,32 @@ Closed:
   sign-off check of both levels
 
 Open (each with its figure in `signoff/pending`):
-- the top of the current sources: run 21 laid it out through the detailed route
-  only, so its ECO rounds, final stage, GDS, sign-off run, the own checks of
-  its final layout and its views have not run on them, and `make signoff`
-  has not run on the current sources as one command at either level
-- the `scan_en` port and the se distribution in capture were read only on
-  run 21's clock tree with estimated wires (port into its register +64.0 ps
-  setup and +64.0 ps hold at SS, +35.3 ps hold at FF), not on a routed
-  layout
+- top timing on run 21's final layout, three endpoints (sign-off and own
+  flat timing agree): setup -5.2 ps at SS in func and capture into bank 7's
+  address (`u_ent_ingress.g_queue[7].u_queue.count[0]` through twelve LVT
+  cells and 120 um of wire over tile 7 from the nearest free row to
+  `u_bank7.u_ram/addr_in[7]`), which the second ECO round's bank clock trim
+  brought from -90.4 ps; hold -3.9 ps at SS in every mode into
+  `u_hdr_ingress.u_skid.entry[43]`, under the skid buffer's unit clock gate
+  whose far flops the ECO rounds move to copies of their leaf driver; and
+  hold -0.2 ps at FF into `u_bank7.u_ram/wd_in[85]`, one of the inputs
+  that bank 7's two delay buffers left to the hold repair. The repairs
+  met the two hold paths on their estimates, and their route of every net
+  left them short. No stage after the threshold swaps changes them, and
+  the flow has no scripted stage for the last few picoseconds on the
+  routed database
+- hold at TT is +1.9 ps at its worst on the top's final layout, and the
+  flow's final report reads three endpoints below its 10 ps setup margin
+  (`u_tile4/rst_n` and `u_tile6/claim_ready`, which the flow reads with
+  60 ps of tile pin uncertainty that sign-off does not add, and bank 7's
+  address)
+- `make signoff` has not run on the current sources as one command: run 21
+  ran its stages by their make targets, with the top's second ECO round
+  run twice (section 4 of runs/top_run21.rst)
+- the ECO stage's content stamp was rewritten by hand in run 21's build,
+  with its date kept, after the second round's code changed while the
+  first round's database stood (the first round's code did not change);
+  a build from the committed files runs both rounds
 - the final read's hold behind more than 10 unsent results is reached by
   the bench's full run, but no check measures it, so the mutants that
   remove it survive (a stuck unsent count in tile 4 at the top, a stuck
@@ -203,39 +234,26 @@ Open (each with its figure in `signoff/pending`):
   measured at most 14 cycles to the first result in the full run against
   26 with the hold removed, but the sign-off command's design check refuses
   a bench that reaches inside the design, so the probe is not in the bench
-- the top's input `u_tile6/claim_ready`, inside the tile's outline, reads
-  -171.0 ps on run 21's routed wires, against -83.7 ps for the worst path
-  of run 20 at that stage: the path from `u_bank_ctrl6.claim_queued`
-  crosses nine repair buffers, about 470 ps, to the pin; the ECO rounds'
-  buffers for inputs inside a tile's outline are meant for this pin, and
-  whether they close it on this layout is not known
-- the tile's release run was not repeated on the current sources
-- top sign-off on the previous sources: the whole run on run 20 misses hold in shift at FF by
-  1.3 ps at one endpoint (`u_res_merge.u_buffer.entry[171]` to
-  `s_axil_rdata[20]`'s scan input), and leaves the bank overlap item of
-  macros open, a `tool:` row (below), so the verdict is not SIGNOFF PASS.
-  The flow times the scan paths on the functional clocks after placement,
-  so no stage after the placement's shift session repairs hold in shift;
-  own flat timing reads shift hold at FF as met (+6.9 ps at its worst
-  endpoint), and the two readings of this endpoint were not compared
-- run 20's build from one commit ran as one `make signoff` up to the first
-  ECO round, and its remaining steps by hand with the recipe's commands
-  (runs/top_run20.rst, section 1), at 8 threads up to the top's placement
-  and 12 from its clock tree on
+- the ECO rounds make the far clock sinks' copies of leaf drivers before
+  their incremental global route starts, so a copy's net whose cells did
+  not move gets no guide and no wire (`clock_far_copy_1` in run 21); the
+  final stage now routes such nets, but the cause in the rounds is not
+  mended, since that would change the first round's code under run 21's
+  layout
+- the ECO rounds' far tile input rule gives the driver of an input inside a
+  tile's outline the RVT BUFx12f even where the repair had chosen an LVT
+  cell (`u_tile6/claim_ready` in both rounds of run 21); the threshold swaps
+  take such a cell back to LVT only where setup still misses
 - release 1.0 is not made, since the top is not signed off; the top's
   release run was not run
 - the full-load IR run reads each bank in about 88% of its cycles, not
   every cycle
 - the clock-switch mutant survives: it cuts the register clock only in
   shift, where the interface defines no behaviour at the ports
-- thin margins on run 20's final layout: own flat timing +6.7 ps at SS
-  (tile 7's res_seq into the result merge) and setup +8.6 ps in the flow's
-  final report
 - the ECO rounds' estimates: with the placement estimate under the SPEF,
-  run 20's second round read -29.1 ps on its estimates and -19.1 ps once
-  routed, and the threshold-swap stage reached +8.6 ps, short of the flow's
-  10 ps margin on one path (`u_tile7/res_ready`); every net is still routed
-  again in each round
+  run 21's second round met hold on its estimates and its routed wires
+  read -4.1 ps at SS and -0.2 ps at FF; every net is still routed again in
+  each round
 - the ECO rounds copy a leaf driver for a far flop even below a unit clock
   gate: in run 20 the copy for `u_hdr_ingress.u_skid.entry[11]` loaded an
   ICGx1 with 77 um of wire, and the first round's route missed hold by
@@ -243,8 +261,9 @@ Open (each with its figure in `signoff/pending`):
   closed
 - the tile pin trim can only speed up or slow down a pin that has a delay
   buffer ahead of its gate (tiles 2, 3 and 7 have none and stay 13 to
-  16 ps before the pins' mean in run 19); the bank clock trim stops at the
-  banks' input hold at FF, so banks 1, 4 and 5 kept their clocks
+  16 ps before the pins' mean in run 19); the bank clock trim takes at most
+  two delay buffers and leaves at most 128 inputs a bank to the hold
+  repair, so bank 2 took one and bank 3 none in run 21
 - the tree's bank clock goals rest on estimated wires, which were 33 to
   85 ps slower than the routed ones in run 19
 - the top is far above its estimate of 16,000 cells, because the tail registers,
@@ -254,15 +273,16 @@ Open (each with its figure in `signoff/pending`):
   notch clearance check of `flow/tme_top/check_floorplan.tcl` stands in (tried
   again in `tme_top_first`, in macros-only runs with signoff 1.6d, in
   `tme_top_second`, `tme_top_third`, `tme_top_fourth`, `tme_top_fifth`,
-  `tme_top_eighth` and the whole run on run 20, with the same result)
-- the top's hand-off views in `build/` come from `make views` on the
-  layout that the build folder holds (`make signoff` now writes them last;
-  on run 20 they were not written in the session that built it); the
-  integration notes' figures for them are those of run 12
+  `tme_top_eighth`, the whole run on run 20 and the whole run on run 21 at
+  7cd7a7f, with the same result)
+- the top's hand-off views in `build/` come from `make top-views` on the
+  layout that the build folder holds (run 21's were written on its final
+  layout at 7cd7a7f); the integration notes' figures for them are those of
+  run 12
 - `duplicates` also lists the top ECO rounds' legalization of the edits
   beside the same lines in the tile's ECO stage, and their leaf driver copy
   beside the tree's cut of wide leaves, left because a shared procedure
-  would change the stage inputs of the signed-off tile and of run 20's
+  would change the stage inputs of the signed-off tile and of run 21's
   clock tree
 - `duplicates` lists the reset-seen block in three RTL files, left as frozen
   RTL, and the tile's leaf-split code in two tile scripts, left because a
