@@ -23,7 +23,7 @@ SCAN_MODEL := tb/models/fakeram7_256x256.v
 # Cell models
 # ----------------------------------------------------------------------------
 
-SCAN_LIBERTY := $(foreach vt,RVT LVT, \
+SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT, \
     $(foreach group,AO OA SIMPLE,$(SCAN_KIT)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
     $(SCAN_KIT)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
     $(SCAN_KIT)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)

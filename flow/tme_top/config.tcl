@@ -7,7 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # Same threshold plan as the tile: RVT first, which gives the flops and the
-# clock cells, then LVT. No SLVT is offered.
+# clock cells, then LVT. SLVT enters only in the last repair stage
+# (eco_last.tcl), which swaps cells on the routed paths that still miss
+# setup, and in the stages that read its database (slvt.tcl).
 set kit_vts       {R L}
 source flow/common/kit.tcl
 

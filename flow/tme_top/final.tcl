@@ -4,7 +4,9 @@
 
 source flow/tme_top/setup.tcl
 source flow/tme_top/report.tcl
-read_db $build_dir/route/eco_vt.odb
+source flow/tme_top/slvt.tcl
+read_db $build_dir/route/eco_last.odb
+read_slvt_views
 
 set reports $build_dir/reports/final
 set final   $build_dir/final
@@ -24,7 +26,9 @@ set block [ord::get_db_block]
 # LVS found the flop's clock pin open. Each net with two or more pins and
 # no wire gets guides on M1 to M3 over its pins' box, widened by one global
 # routing cell on each side, and the detailed router routes it, while the
-# other nets keep their wires. A net still without a wire stops the stage.
+# other nets keep their wires. The nets that the last repair stage's delay
+# buffers split come the same way, with its global route's guides. A net
+# still without a wire stops the stage.
 proc grid_below {values value} {
     set best [lindex $values 0]
     foreach v $values { if {$v <= $value} { set best $v } }

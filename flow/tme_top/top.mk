@@ -20,7 +20,7 @@ TOP_ENV     := TOP_BUILD=$(TOP_DIR) TILE_VIEWS=$(TILE_VIEWS) THREADS=$(TOP_THREA
 TOP_RUN     := $(TOP_ENV) $(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_LOGS    := $(TOP_DIR)/logs
 
-.PHONY: top top-synth top-floorplan top-pdn top-bumps top-global top-place top-cts top-grt top-route top-eco \
+.PHONY: top top-synth top-floorplan top-pdn top-bumps top-global top-place top-cts top-grt top-route top-eco top-eco-last \
         top-final top-gds top-check top-check-supply ci-top-early ci-top top-image top-image-routed
 
 top: top-gds top-check
@@ -35,6 +35,7 @@ top-cts:       $(TOP_DIR)/cts/tme_top.odb
 top-grt:       $(TOP_DIR)/route/grt.odb
 top-route:     $(TOP_DIR)/route/tme_top.odb
 top-eco:       $(TOP_DIR)/route/eco_vt.odb
+top-eco-last:  $(TOP_DIR)/route/eco_last.odb
 top-final:     $(TOP_DIR)/final/tme_top.odb
 top-gds:       $(TOP_DIR)/final/tme_top.gds
 
@@ -125,8 +126,16 @@ $(TOP_DIR)/route/eco_vt.odb: $(TOP_DIR)/route/eco2.odb $(STAMPS)/top-eco-vt.sha
 	    || { tail -20 $(TOP_LOGS)/eco_vt.log; exit 1; }
 	@grep -E "^eco_vt:" $(TOP_LOGS)/eco_vt.log | tail -4
 
-$(STAMPS)/top-final.sha: STAMP_FILES = $(TOP_FLOW)/final.tcl $(TOP_REPORT)
-$(TOP_DIR)/final/tme_top.odb: $(TOP_DIR)/route/eco_vt.odb $(STAMPS)/top-final.sha
+# The last repairs on the routed wires: threshold swaps, and delay buffers
+# whose nets the final stage routes.
+$(STAMPS)/top-eco-last.sha: STAMP_FILES = $(TOP_FLOW)/eco_last.tcl $(TOP_FLOW)/slvt.tcl $(TOP_REPORT)
+$(TOP_DIR)/route/eco_last.odb: $(TOP_DIR)/route/eco_vt.odb $(STAMPS)/top-eco-last.sha
+	$(TOP_RUN) $(TOP_FLOW)/eco_last.tcl > $(TOP_LOGS)/eco_last.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/eco_last.log; exit 1; }
+	@grep -E "^eco_last:" $(TOP_LOGS)/eco_last.log | tail -6
+
+$(STAMPS)/top-final.sha: STAMP_FILES = $(TOP_FLOW)/final.tcl $(TOP_FLOW)/slvt.tcl $(TOP_REPORT)
+$(TOP_DIR)/final/tme_top.odb: $(TOP_DIR)/route/eco_last.odb $(STAMPS)/top-final.sha
 	$(TOP_RUN) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/final.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/final.log; exit 1; }
 	@cat $(TOP_DIR)/reports/final/final_summary.txt
@@ -139,9 +148,10 @@ $(TOP_DIR)/final/tme_top.odb: $(TOP_DIR)/route/eco_vt.odb $(STAMPS)/top-final.sh
 # run-time .lyt is written against the final DEF's own folder. The banks
 # have no layout in the kit and stay empty cells.
 TOP_LYT       := $(TOP_DIR)/final/tme_top.lyt
-TOP_CELL_GDS  := $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_CELL_GDS  := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram7_256x256.lef) \
+                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                 asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef) \
                  $(abspath $(TILE_VIEWS)/tme_tile.lef)
 TOP_GDS_EMPTY ?= fakeram.*
 

@@ -40,6 +40,8 @@ if {$view eq "lef"} {
 set modes {func shift capture}
 set corner [expr {$view in $modes ? "SS" : $view}]
 set session_corners [list $corner]
+# the last repair stage's SLVT cells (slvt.tcl)
+set kit_vts {R L SL}
 source flow/common/corners.tcl
 suppress_message STA 1140
 read_liberty -corner $corner $bank_lib
