@@ -128,7 +128,7 @@ The second review found the six cases below.
 |      |                                      |            | Compaction is not built, so the      | TILE_FREE).                        |
 |      |                                      |            | stuck-head limit stays and is        |                                    |
 |      |                                      |            | documented. s_ent_tready falls only  |                                    |
-|      |                                      |            | for bank contention.                 |                                    |
+|      |                                      |            | in reset.                            |                                    |
 +------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | 2    | A partly filled tail word needs a    | High,      | The bank controller keeps each       | Bench +test=workload and           |
 |      | read-modify-write, allowed only      | throughput | tile's tail word in a tail register, | +test=random, cases                |

@@ -202,8 +202,15 @@ proc hold_ends {} {
     return $ends
 }
 
+# Flat instance names hold brackets, so the instance part of a name is
+# escaped; the pin part is not, so that a macro's bus bit (wd_in[85]) is read
+# as a bus subscript. A name without an instance is a port.
 proc find_pin {name} {
-    return [get_pins [string map {[ \\[ ] \\]} $name]]
+    set slash [string last / $name]
+    if {$slash < 0} { return [get_ports $name] }
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    set port [string range $name [expr {$slash + 1}] end]
+    return [get_pins "[string map {[ \\[ ] \\]} $inst]/$port"]
 }
 
 proc swap_hold_up {} {

@@ -71,10 +71,8 @@ module clk_ctrl
   // Scan enable and quiet window
   // ==========================================================================
 
-  // The port is registered ahead of any logic. Its budget counts from the
-  // flops' mean clock arrival, and its path through the quiet-window logic to
-  // the enable registers beside the tile gates missed setup by up to 282 ps
-  // at SS after the clock tree (top run 21).
+  // Registered at the port, so that its 445 ps budget is not spent in the
+  // quiet-window logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_en_sampled <= 1'b0;
