@@ -72,7 +72,18 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [$inst getPlacementStatus]
 }
-global_route -start_incremental -allow_congestion
+
+# Nets with two or more pins and no wire (the final stage routes them).
+proc unwired_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend names [$net getName]
+    }
+    return $names
+}
+set unwired_before [unwired_nets]
 
 # ----------------------------------------------------------------------------
 # Thresholds
@@ -268,14 +279,14 @@ proc read_parasitics {} {
     }
 }
 
+# The incremental global route is open only around the delay buffers: it
+# takes the wires of every net that it holds as changed, and a swap changes
+# the cell on a net, not its wire, so swaps run outside it.
 swap_setup_down setup
 swap_hold_up
 read_parasitics
+global_route -start_incremental -allow_congestion
 buffer_hold_ends
-swap_setup_down setup_after_hold
-close $swap_log
-puts "eco_last: $swaps_down cells one threshold down, $swaps_up one up, $swaps_undone swaps taken back,\
- [llength $hold_buffers] delay buffers"
 
 # ----------------------------------------------------------------------------
 # Legalization and guides of the delay buffers
@@ -319,6 +330,22 @@ if {[llength $hold_buffers]} {
 }
 global_route -end_incremental -allow_congestion
 puts "eco_last: [llength $touched] nets without wires for the final stage: [lrange $touched 0 19]"
+
+read_parasitics
+swap_setup_down setup_after_hold
+close $swap_log
+puts "eco_last: $swaps_down cells one threshold down, $swaps_up one up, $swaps_undone swaps taken back,\
+ [llength $hold_buffers] delay buffers"
+
+# Every net keeps its wire but those that the delay buffers split.
+set lost {}
+foreach name [unwired_nets] {
+    if {$name in $unwired_before || $name in $touched} continue
+    lappend lost $name
+}
+if {[llength $lost]} {
+    error "eco_last: [llength $lost] nets lost their wires: [lrange $lost 0 19]"
+}
 
 # ----------------------------------------------------------------------------
 # Database
