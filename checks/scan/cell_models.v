@@ -106,3 +106,24 @@ endmodule
 
 module DECAPx10_ASAP7_75t_L;
 endmodule
+
+module FILLERxp5_ASAP7_75t_SL;
+endmodule
+
+module FILLER_ASAP7_75t_SL;
+endmodule
+
+module DECAPx1_ASAP7_75t_SL;
+endmodule
+
+module DECAPx2_ASAP7_75t_SL;
+endmodule
+
+module DECAPx4_ASAP7_75t_SL;
+endmodule
+
+module DECAPx6_ASAP7_75t_SL;
+endmodule
+
+module DECAPx10_ASAP7_75t_SL;
+endmodule
