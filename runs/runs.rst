@@ -103,6 +103,12 @@ top, run 21      7de59d5  ECO round 2    -54.9     -1,116    -4.1 SS    -       
 top, run 21      c4542f0  final          -17.6     -35       -3.9 SS    -         0    64,549 cells (h)
 tile, run 21     7cd7a7f  sign-off       0.0       0         +11.9 FF   -         0    28 checks pass
 top, run 21      7cd7a7f  sign-off       -5.2      -5        -3.9 SS    -         0    27 checks pass
+tile, run 22     1c48236  final          +12.3     0         +11.9 FF   -         0    36,666 cells (i)
+top, run 22      1c48236  swaps          -17.6     -35       -3.9 SS    -         0    64,549 cells (i)
+top, run 22      86efea4  last repair    +10.2     0         +2.4 FF    -         -    64,552 cells
+top, run 22      86efea4  final          +10.2     0         +1.7 FF    -         0    30 SLVT
+tile, run 22     acf02e8  sign-off       0.0       0         +11.9 FF   -         0    28 checks pass
+top, run 22      acf02e8  sign-off       +9.5      0         +1.7 FF    -         0    28 checks pass (j)
 ===============  =======  =============  ========  ========  =========  ========  ===  ============
 
 (a) Setup before repair on placement run 6; hold repair stopped at its buffer
@@ -121,7 +127,10 @@ alone. (g) Before repair, at ``scan_en`` into
 flow; the port was then registered (top_run21.rst). (h) The flow's final
 report, which adds 60 ps of uncertainty at the tile pins (``u_tile4/rst_n``);
 its sign-off run reads -5.2 ps, at bank 7's address. Tile rows give the
-flops' setup; the lockup latches read 0.0 ps, since they borrow time.
+flops' setup; the lockup latches read 0.0 ps, since they borrow time. (i) Every stage of
+run 22 from synthesis to the threshold swaps gave run 21's figures, on a
+new machine. (j) Every check passes but macros, open on its ``tool:`` row
+(top_run22.rst).
 
 The records:
 
@@ -147,3 +156,4 @@ The records:
 - Top run 19b, the second ECO round again with margins at the tile inputs (top_run19b.rst)
 - Top run 20, the build from one commit, with the ECO rounds' tile input buffers (top_run20.rst)
 - Run 21, both levels on the mended sources to sign-off, with the port register of scan_en (top_run21.rst)
+- Run 22, both levels rebuilt, the top's last repair stage and its timing met (top_run22.rst)
