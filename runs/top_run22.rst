@@ -169,7 +169,9 @@ in runs/signoff.csv. The tile's runs read setup 0.0 ps on the lockup
 latches, hold +14.0 ps at SS, +14.6 ps at TT and +11.9 ps at FF,
 clock-pin slew 45.6 ps, port register skew 42.3 ps, static IR 0.254% and
 power 2.505 mW, the figures of run 21, with the record check comparing
-them with runs/signoff.csv.
+them with runs/signoff.csv. The tile's release run (``signoff run
+signoff/tme_tile.toml --release -j 5``, at 82b9e30, whose sources and
+configuration are those of acf02e8) ends in SIGNOFF PASS with 28 checks.
 
 6. Own checks
 -------------

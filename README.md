@@ -66,7 +66,7 @@ except where a row names another run.
 | Tile static IR, 0.4% share | at most 0.4% | 0.254% VDD, 0.180% VSS | whole run on the tile of run 22, acf02e8 |
 | Tile routing, DRC, LVS | clean | pass (the DRC deck on a sample of 36 of 165 windows) | whole run on the tile of run 22, acf02e8 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the record check comparing its figures with runs/signoff.csv (power 2.505 mW) | whole runs on the tile of run 22, 86efea4 and acf02e8 |
-| Tile release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, on run 21's tile, which run 22 rebuilt with the same figures; not repeated on run 22 | release run on the tile of run 21, 007ac28 |
+| Tile release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks | release run on the tile of run 22, 82b9e30 |
 | Top setup at SS | within about -44 ps at placement | -2.0 ps at placement; in shift +102.5 ps after the shift session, which has a 100 ps margin | top run 22, 1c48236 |
 | Top setup after the clock tree | met | -83.7 ps at `u_bank7.u_ram/ce_in` (TNS -1.19 ns), which the ECO rounds repair | top run 22, 1c48236 |
 | Top hold after the clock tree | met | +8.9 ps FF | top run 22, 1c48236 |
@@ -113,7 +113,8 @@ Closed:
 - the tile: flow from synthesis to GDS and per-corner views (one corner a
   session, each data input with a 60 ps slew limit), an ECO stage that mends
   hold and routes every net again, the strap stage, and SIGNOFF PASS in its
-  whole sign-off run on run 22 (figures in `runs/signoff.csv`)
+  whole sign-off run on run 22 (figures in `runs/signoff.csv`) and in
+  its release run
 - the top flow: floorplan (52 um spine, tiles off the global router's grid
   boundary), a supply grid with single-cut rail stacks on the router's
   tracks, a clock tree that brings every group to one mean and balances the
